@@ -1,0 +1,416 @@
+=====================
+Fantail-KVA interface
+=====================
+
+The top, ``fantail_kva``, takes sequences on a 128-bit ingress stream and
+returns one 256-bit, 32-beat message per sequence on an egress stream. Both
+streams run on ``clk``. An AXI4-Lite slave on ``axi_clk`` holds the control,
+status and error registers. This document gives everything you can see at
+these ports, enough to verify the block from. The numerics of the output
+values, the internal timing and the scan chains are given in the
+specification.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 937 ps.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously.
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - Register clock, ``clk`` divided by 2, with a rising edge on every second
+       rising edge of ``clk``.
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - Register reset, active low, asserted asynchronously.
+   * - ``ingress_valid``
+     - in
+     - 1
+     - ``clk``
+     - A beat is offered.
+   * - ``ingress_ready``
+     - out
+     - 1
+     - ``clk``
+     - The block takes the beat.
+   * - ``ingress_first``
+     - in
+     - 1
+     - ``clk``
+     - Marks a header beat.
+   * - ``ingress_data``
+     - in
+     - 128
+     - ``clk``
+     - Beat data.
+   * - ``egress_valid``
+     - out
+     - 1
+     - ``clk``
+     - A beat is offered.
+   * - ``egress_ready``
+     - in
+     - 1
+     - ``clk``
+     - The receiver takes the beat.
+   * - ``egress_last``
+     - out
+     - 1
+     - ``clk``
+     - Last beat of a message.
+   * - ``egress_data``
+     - out
+     - 256
+     - ``clk``
+     - Beat data.
+   * - ``s_axi_awvalid``, ``s_axi_awaddr[11:0]``
+     - in
+     - 1, 12
+     - ``axi_clk``
+     - Write address.
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - ``axi_clk``
+     -
+   * - ``s_axi_wvalid``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in
+     - 1, 32, 4
+     - ``axi_clk``
+     - Write data.
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - ``axi_clk``
+     -
+   * - ``s_axi_bvalid``, ``s_axi_bresp[1:0]``
+     - out
+     - 1, 2
+     - ``axi_clk``
+     - Write response.
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - ``axi_clk``
+     -
+   * - ``s_axi_arvalid``, ``s_axi_araddr[11:0]``
+     - in
+     - 1, 12
+     - ``axi_clk``
+     - Read address.
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - ``axi_clk``
+     -
+   * - ``s_axi_rvalid``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out
+     - 1, 32, 2
+     - ``axi_clk``
+     - Read data and response.
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - ``axi_clk``
+     -
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - Both 0 in functional operation.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 42
+     -
+     - Scan chains, one bit per chain (specification, section Scan).
+
+
+Streams
+=======
+
+A beat is transferred at a rising ``clk`` edge at which valid and ready are
+both high. ``ingress_ready`` never depends combinationally on
+``ingress_valid``, ``ingress_first`` or ``ingress_data``, and ``egress_valid``
+never depends on ``egress_ready``. The block takes whatever is on the ingress
+at a transfer edge, so it does not require you to hold a beat that was not
+taken, although holding it until it is taken loses nothing. Once
+``egress_valid`` is high, it stays high and ``egress_data`` and ``egress_last``
+hold until the beat is taken. A core reset is the only exception.
+
+
+Ingress
+=======
+
+A sequence is a header beat, 64 query beats and, if the header is well formed,
+ceil(N/32) pages of 304 beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Beat
+     - Layout
+   * - Header
+     - ``ingress_first`` = 1. Bits [15:0] hold the token count N (unsigned),
+       and the other bits are ignored.
+   * - Query beat b (0 to 63)
+     - Head h = b / 16 and channel group g = b % 16. Element n (0 to 7) at
+       bits [16n+15:16n] is q[h][8g + n], BF16.
+   * - Key-scale beat k (0 to 31)
+     - For channel 4k + n (n = 0 to 3), the BF16 scale at bits [32n+15:32n]
+       and the BF16 zero at bits [32n+31:32n+16].
+   * - Key beat b (0 to 3) of a token
+     - The 4-bit code of channel 32b + n (n = 0 to 31) at bits [4n+3:4n].
+   * - Value beat b (0 to 3) of a token
+     - As a key beat, with value codes.
+   * - Value-scale beat after odd token t
+     - Bits [63:0] for token t - 1 and bits [127:64] for token t. Each
+       64-bit half holds the group 0 scale at [15:0], the group 0 zero at
+       [31:16], the group 1 scale at [47:32] and the group 1 zero at [63:48].
+       Group 0 is channels 0 to 63 and group 1 channels 64 to 127.
+
+A page holds its 32 key-scale beats first. Then, for each token t = 0 to 31,
+come 4 key beats and 4 value beats, and after every odd token the value-scale
+beat of the pair. Token t's first key beat is therefore page beat
+32 + 17 floor(t/2) + 8 (t mod 2), and page beat 303 is the last value-scale
+beat. Tokens at or past N in the last page are padding. Their beats are
+accepted and may hold any data, but they never affect the result.
+
+Framing
+-------
+
+A header is expected after a reset, after the last page beat of a sequence and
+after the last query beat of a malformed header. The block reads
+``ingress_first`` only where a header is expected.
+
+* Where a header is expected, a beat with ``ingress_first`` = 1 is the header.
+  A beat with ``ingress_first`` = 0 is accepted, dropped and counted in
+  ``DROPPED``.
+* Where no header is expected, a beat with ``ingress_first`` = 1 is taken as
+  data of the current sequence and sets ``ERROR.FRAMING``. The framing still
+  follows the beat count.
+* A header is malformed when N = 0 or N is above ``TOKEN_LIMIT`` as latched at
+  that header. Its 64 query beats are still consumed, no page follows, it sets
+  ``ERROR.BAD_HEADER``, and its message is 32 beats of zero.
+* With ``CONTROL.ENABLE`` at 0, ``ingress_ready`` is held low where a header is
+  expected. A sequence already accepted completes.
+
+Where a header is expected, ``ingress_ready`` also stays low until the
+previous sequence has finished its query-key work, which is bounded in the
+specification, section Sequence switch, and while the message queue is full.
+
+
+Egress
+======
+
+Every header yields exactly one message of 32 beats, and messages leave in
+header order. Beat j (0 to 31) holds head h = j / 8, and element n (0 to 15)
+at bits [16n+15:16n] is the BF16 output of head h, channel 16 (j % 8) + n.
+``egress_last`` is 1 on beat 31 and 0 on the others. The message of a
+malformed header is 32 beats of 0 with ``egress_last`` on the last. A message
+cut off by a core reset is the only message that has fewer than 32 beats.
+
+
+Registers
+=========
+
+The registers sit on a 12-bit byte address, 32 bits each. Address bits [1:0]
+are ignored. Bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 16 13 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4B564131
+     - Constant.
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x00000001
+     - [0] ``ENABLE``. At 0 the ingress takes no header.
+   * - 0x008
+     - ``TOKEN_LIMIT``
+     - RW
+     - 0x0000FFFF
+     - [15:0] largest accepted token count, latched at each header.
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0x00000000
+     - [0] ``BUSY``: a header has been accepted and its message is not yet
+       fully sent.
+   * - 0x010
+     - ``ERROR``
+     - W1C
+     - 0x00000000
+     - [0] ``BAD_HEADER``, [1] ``SATURATED`` (a drained accumulator word
+       carried its saturation flag), [2] ``FRAMING``.
+   * - 0x014
+     - ``DROPPED``
+     - RO, write clears
+     - 0x00000000
+     - [31:0] beats dropped where a header was expected. Saturates at
+       0xFFFFFFFF.
+   * - 0x018
+     - ``MESSAGES``
+     - RO, write clears
+     - 0x00000000
+     - [31:0] messages whose last beat has been taken. Wraps to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Access
+     - Write behaviour
+   * - RO
+     - The write is ignored and answered with OKAY.
+   * - RW
+     - Each byte lane whose ``wstrb`` bit is set is written.
+   * - W1C
+     - A bit is cleared when its data bit is 1 and its byte lane's ``wstrb``
+       bit is set. Other bits are unchanged.
+   * - RO, write clears
+     - Any write clears the whole register, whatever its data and strobes,
+       and is answered with OKAY.
+
+Offsets 0x01C to 0xFFC are unmapped. A read there returns 0 with SLVERR, and
+a write there is ignored and answered with SLVERR. OKAY is 2'b00 and SLVERR
+is 2'b10.
+
+AXI behaviour
+-------------
+
+* The slave accepts a write only when ``s_axi_awvalid`` and ``s_axi_wvalid``
+  are both high, and ``s_axi_awready`` and ``s_axi_wready`` are high together
+  in that cycle, never one alone.
+* The slave holds at most one write response and one read response. It
+  accepts no write while ``s_axi_bvalid`` is high and no read while
+  ``s_axi_rvalid`` is high.
+* ``s_axi_bresp`` holds with ``s_axi_bvalid`` until ``s_axi_bready``, and
+  ``s_axi_rdata`` and ``s_axi_rresp`` hold with ``s_axi_rvalid`` until
+  ``s_axi_rready``.
+* Reads and writes are independent and can be accepted at the same edge.
+* A write takes effect at the edge at which it is accepted. A read accepted at
+  a later edge returns the written value.
+
+Events from the core (a bad header, a saturated word, a framing error, a
+dropped beat, a completed message) are counted or flagged exactly once each,
+even when two of them fall in one ``axi_clk`` cycle. ``STATUS.BUSY`` is sampled
+at the edge at which the read is accepted.
+
+
+Resets at the ports
+===================
+
+While a domain is in reset its ports accept nothing. ``ingress_ready`` and
+``egress_valid`` fall as soon as ``rst_n`` falls, and the AXI ready and valid
+outputs fall as soon as ``axi_rst_n`` falls, so no transfer happens at the
+edge at which a reset is asserted.
+
+* After ``rst_n`` rises, no ingress beat is accepted at the first six rising
+  ``clk`` edges, and ``ingress_ready`` is high by the tenth edge if
+  ``CONTROL.ENABLE`` is 1. The first beat taken must be a header, and beats
+  before it are dropped and counted.
+* After ``axi_rst_n`` rises, no request is accepted at the first two rising
+  ``axi_clk`` edges, and ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` are high by the fifth edge.
+* With ``scan_mode`` at 1 the reset pins act directly, without the
+  synchronizers.
+
+A core reset discards every sequence in flight and leaves the registers as
+they are. A register reset returns the registers to their reset values and
+leaves the core running. The specification, section Resets, gives the details.
+
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - An AXI write and read of one register accepted at one ``axi_clk`` edge
+     - The read returns the value before the write.
+   * - A write of ``TOKEN_LIMIT`` and an ingress header
+     - A header accepted at a ``clk`` edge before the write is accepted
+       latches the old limit. A header accepted after ``s_axi_bvalid`` of that
+       write has risen latches the new limit. Between the two the order is
+       free.
+   * - A write of ``CONTROL`` with ``ENABLE`` = 0 and a header offered
+     - The same windows apply. A header taken before the write runs to
+       completion, and none is taken after ``s_axi_bvalid`` has risen until
+       ``ENABLE`` returns to 1. Between the two the order is free.
+   * - ``ENABLE`` at 0 and beats without ``ingress_first`` offered where a
+       header is expected
+     - ``ingress_ready`` is low, so nothing is taken or counted.
+   * - A hardware set and a W1C clear of one ``ERROR`` bit at one edge
+     - The bit stays set.
+   * - A write that clears ``DROPPED`` or ``MESSAGES`` and new events at one
+       edge
+     - The register then holds the events of that edge (1 or 2), so none is
+       lost.
+   * - A read of ``DROPPED`` or ``MESSAGES`` at an edge that adds events
+     - The read returns the value before the events.
+   * - A read of ``STATUS`` at the edge at which ``BUSY`` changes
+     - The order is free.
+   * - ``ingress_first`` = 1 where no header is expected
+     - The beat is taken as data and ``ERROR.FRAMING`` is set.
+   * - ``ingress_first`` = 0 where a header is expected
+     - The beat is accepted and dropped, and ``DROPPED`` counts it.
+   * - ``egress_ready`` low for any time
+     - ``egress_valid``, ``egress_data`` and ``egress_last`` hold. No beat is
+       lost, repeated or reordered. The core then stalls its drain and later
+       the ingress, and resumes when ``egress_ready`` returns.
+   * - ``rst_n`` during ingress traffic
+     - No beat is taken from the assertion on. Every sequence in flight is
+       discarded. After the release a header is expected.
+   * - ``rst_n`` during egress traffic
+     - ``egress_valid`` falls at once. The message in flight ends without
+       ``egress_last`` and is not counted in ``MESSAGES``. The messages of
+       headers accepted before the reset are never sent. The next message
+       belongs to the first header accepted after the release.
+   * - ``rst_n`` during AXI traffic
+     - The AXI port and the registers are unaffected. ``STATUS.BUSY`` reads 0.
+       Events not yet counted may be lost.
+   * - ``axi_rst_n`` during AXI traffic
+     - The AXI outputs fall at once. The transaction in flight is dropped
+       without a response and the registers take their reset values.
+   * - ``axi_rst_n`` during ingress or egress traffic
+     - The streams are unaffected. A header accepted while ``axi_rst_n`` is
+       held latches ``ENABLE`` = 1 and ``TOKEN_LIMIT`` = 0xFFFF. Events that
+       arrive while the registers are in reset are lost.
+   * - A transfer offered in the first cycle after a reset ends
+     - It waits until ready rises (section Resets at the ports), and is then
+       taken normally.
