@@ -1,6 +1,9 @@
 // Fantail-KVA shared constants
 package kva_pkg;
 
+  // Some constants serve only the top, so the tile's lint sees them unused.
+  /* verilator lint_off UNUSEDPARAM */
+
   // array geometry
   localparam int HEADS = 4;
   localparam int CHANNELS = 128;
@@ -27,5 +30,7 @@ package kva_pkg;
   localparam int TILE_SCAN_CHAINS = 2;
   localparam int TOP_SCAN_CHAINS = 10;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
