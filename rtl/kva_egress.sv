@@ -1,0 +1,179 @@
+// Egress output buffer
+module kva_egress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         word_valid,
+  input  logic [15:0]  word_row0,
+  input  logic [15:0]  word_row1,
+  output logic         head_room,
+  input  logic         head_issue,
+  input  logic         message_push,
+  input  logic         message_zero,
+  output logic         message_room,
+  output logic         egress_valid,
+  output logic         egress_last,
+  input  logic         egress_ready,
+  output logic [255:0] egress_data,
+  output logic         message_done
+);
+
+  // Buffer of two heads
+  // Each head takes eight beat slots of sixteen words. Row 0 fills slots 0-3
+  // and row 1 slots 4-7 at the same time, and row 1 waits for row 0 to leave.
+  // Two heads let the drain of one head overlap the output of the previous one.
+  logic [15:0] buffer_word [2][8][16];
+
+  // Write pointers
+  logic       write_head;
+  logic [5:0] write_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_head <= 1'b0;
+      write_index <= 6'd0;
+    end else if (word_valid) begin
+      write_index <= write_index + 6'd1;
+      if (write_index == 6'd63) begin
+        write_head <= !write_head;
+      end
+    end
+  end
+
+  // Store both rows
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      buffer_word[write_head][{1'b0, write_index[5:4]}][write_index[3:0]] <= word_row0;
+      buffer_word[write_head][{1'b1, write_index[5:4]}][write_index[3:0]] <= word_row1;
+    end
+  end
+
+  // Message queue
+  logic [3:0] queue_zero;
+  logic [1:0] queue_read;
+  logic [1:0] queue_write;
+  logic [2:0] queue_fill;
+  logic       queue_pop;
+  logic       current_zero;
+
+  assign message_room = queue_fill != 3'd4;
+  assign current_zero = queue_zero[queue_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_read <= 2'd0;
+      queue_write <= 2'd0;
+      queue_fill <= 3'd0;
+    end else begin
+      if (message_push) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      queue_fill <= queue_fill + {2'd0, message_push} - {2'd0, queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (message_push) begin
+      queue_zero[queue_write] <= message_zero;
+    end
+  end
+
+  // Read position
+  logic       read_head;
+  logic [4:0] read_beat;
+  logic [6:0] filled [2];
+  logic       beat_complete;
+  logic       beat_available;
+  logic       beat_load;
+  logic       head_free;
+
+  // Check that the beat's sixteen words are in
+  assign beat_complete = filled[read_head][6:4] > {1'b0, read_beat[1:0]};
+  assign beat_available = (queue_fill != 3'd0) && (current_zero || beat_complete);
+  assign beat_load = beat_available && (!egress_valid || egress_ready);
+  assign head_free = beat_load && !current_zero && (read_beat[2:0] == 3'd7);
+  assign queue_pop = beat_load && (read_beat == 5'd31);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_head <= 1'b0;
+      read_beat <= 5'd0;
+    end else if (beat_load) begin
+      read_beat <= read_beat + 5'd1;
+      if (head_free) begin
+        read_head <= !read_head;
+      end
+    end
+  end
+
+  // Track words per head slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled[0] <= 7'd0;
+      filled[1] <= 7'd0;
+    end else begin
+      for (int head = 0; head < 2; head++) begin
+        if (head_free && (read_head == 1'(head))) begin
+          filled[head] <= {6'd0, word_valid && (write_head == 1'(head))};
+        end else if (word_valid && (write_head == 1'(head))) begin
+          filled[head] <= filled[head] + 7'd1;
+        end
+      end
+    end
+  end
+
+  // Credit for issued heads
+  logic [1:0] heads_held;
+
+  assign head_room = heads_held != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      heads_held <= 2'd0;
+    end else begin
+      heads_held <= heads_held + {1'b0, head_issue} - {1'b0, head_free};
+    end
+  end
+
+  // Output register
+  logic [255:0] beat_data;
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      beat_data[16 * lane +: 16] = buffer_word[read_head][read_beat[2:0]][lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egress_valid <= 1'b0;
+      egress_last <= 1'b0;
+      message_done <= 1'b0;
+    end else begin
+      message_done <= egress_valid && egress_ready && egress_last;
+      if (beat_load) begin
+        egress_valid <= 1'b1;
+        egress_last <= read_beat == 5'd31;
+      end else if (egress_ready) begin
+        egress_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      egress_data <= current_zero ? 256'd0 : beat_data;
+    end
+  end
+
+  // Protocol checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!head_issue || head_room);
+      assert (!message_push || message_room);
+    end
+  end
+
+endmodule
