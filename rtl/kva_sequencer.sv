@@ -1,0 +1,560 @@
+// Wave and drain sequencer
+module kva_sequencer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // headers from the ingress
+  input  logic         header_valid,
+  input  logic [15:0]  header_count,
+  input  logic         header_slot,
+  output logic         header_allowed,
+
+  // buffer writes
+  input  logic         key_token_written,
+  input  logic         value_token_written,
+  input  logic         scale_word_written,
+
+  // slot release to the ingress
+  output logic         key_release,
+  output logic [5:0]   key_release_token,
+  output logic         value_release,
+  output logic [5:0]   value_release_token,
+
+  // read slots
+  output logic         key_read,
+  output logic [5:0]   key_read_token,
+  output logic [1:0]   key_read_pair,
+  output logic         value_read,
+  output logic [5:0]   value_read_token,
+  output logic [1:0]   value_read_pair,
+  output logic         lane_key_slot,
+  output logic [2:0]   lane_key_position,
+
+  // softmax
+  output logic         seq_begin,
+  output logic [15:0]  seq_count,
+  input  logic         prob_valid,
+  input  logic [63:0]  prob_data,
+  input  logic [19:0]  prob_shift,
+
+  // output buffer
+  input  logic         head_room,
+  output logic         head_issue,
+  input  logic         message_push,
+  input  logic         message_done,
+  output logic         status_busy,
+
+  // spine head
+  output logic [7:0]   head_key_select,
+  output logic [7:0]   head_value_select,
+  output logic [63:0]  head_prob,
+  output logic [19:0]  head_shift,
+  output logic [7:0]   head_start,
+  output logic [7:0]   head_start_qk,
+  output logic [7:0]   head_start_pv,
+  output logic [7:0]   head_drain_select,
+  output logic [1:0]   head_drain_head
+);
+
+  // A header may enter this many cycles after the last key wave is chosen, once that wave's last
+  // query-key half has read its query at every position.
+  localparam int QUERY_HOLD = 40;
+
+  // The drain starts this many cycles after the last value wave is chosen, once that wave's
+  // probability-value halves have updated every position.
+  localparam int DRAIN_DELAY = 19;
+
+  // The last drain word has left both chains this many cycles into the period after the last head.
+  localparam int DRAIN_TAIL = 44;
+
+  // frame phase
+  logic [2:0] phase;
+  logic       frame_end;
+
+  assign frame_end = (phase == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 3'd0;
+    end else begin
+      phase <= phase + 3'd1;
+    end
+  end
+
+  // key side
+  logic        key_active;
+  logic [15:0] key_count;
+  logic        key_slot;
+  logic [15:0] key_issued;
+  logic [15:0] keys_written;
+
+  // value side, one sequence behind the key side while value_lag is set
+  logic        value_active;
+  logic        value_lag;
+  logic        value_done;
+  logic [15:0] value_count;
+  logic        value_slot;
+  logic [15:0] value_issued;
+  logic [15:0] values_written;
+  logic [15:0] scales_written;
+
+  // probability queue
+  logic [83:0] prob_entry [2];
+  logic [1:0]  prob_fill;
+  logic        prob_pop;
+
+  // drain
+  logic        drain_running;
+  logic [5:0]  drain_wait;
+  logic [5:0]  drain_cycle;
+  logic [2:0]  drain_heads;
+  logic        drain_current_valid;
+  logic [1:0]  drain_current_head;
+  logic        drain_previous_valid;
+  logic [1:0]  drain_previous_head;
+  logic        drain_finish;
+
+  // choose the next wave
+  logic key_go;
+  logic value_go;
+  logic value_data_ready;
+
+  assign value_data_ready = value_lag || ((value_issued < values_written) && (value_issued < scales_written));
+  assign key_go = frame_end && key_active && !value_lag && (key_issued < keys_written);
+  assign value_go = frame_end && value_active && !value_done && (prob_fill != 2'd0) && value_data_ready;
+  assign prob_pop = value_go;
+
+  // wave history, entry k holds the wave chosen k frames ago
+  logic       wave_key_valid [6];
+  logic [5:0] wave_key_token [6];
+  logic       wave_value_valid [6];
+  logic [5:0] wave_value_token [6];
+  logic [83:0] wave_prob [6];
+  logic        prob_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 6; index++) begin
+        wave_key_valid[index] <= 1'b0;
+        wave_value_valid[index] <= 1'b0;
+      end
+    end else if (frame_end) begin
+      wave_key_valid[0] <= key_go;
+      wave_value_valid[0] <= value_go;
+      for (int index = 1; index < 6; index++) begin
+        wave_key_valid[index] <= wave_key_valid[index - 1];
+        wave_value_valid[index] <= wave_value_valid[index - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_end) begin
+      wave_key_token[0] <= {key_slot ^ key_issued[5], key_issued[4:0]};
+      wave_value_token[0] <= {value_slot ^ value_issued[5], value_issued[4:0]};
+      for (int index = 1; index < 6; index++) begin
+        wave_key_token[index] <= wave_key_token[index - 1];
+        wave_value_token[index] <= wave_value_token[index - 1];
+      end
+    end
+  end
+
+  kva_clock_gate u_prob_gate (
+    .clk         (clk),
+    .enable      (frame_end),
+    .test_enable (scan_en),
+    .gated_clk   (prob_clk)
+  );
+
+  always_ff @(posedge prob_clk) begin
+    wave_prob[0] <= prob_entry[0];
+    for (int index = 1; index < 6; index++) begin
+      wave_prob[index] <= wave_prob[index - 1];
+    end
+  end
+
+  // release slots as their last read leaves the history
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_release <= 1'b0;
+      value_release <= 1'b0;
+    end else begin
+      key_release <= frame_end && wave_key_valid[3];
+      value_release <= frame_end && wave_value_valid[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    key_release_token <= wave_key_token[3];
+    value_release_token <= wave_value_token[3];
+  end
+
+  // Slots by phase: keys read pair p at phase p and send its odd half at p + 4, values read
+  // pair p at p + 4 and send its odd half at p of the next frame.
+  logic [1:0] pair;
+  logic [2:0] entry;
+  logic       key_lane_valid;
+  logic [2:0] key_lane_position;
+  logic       value_lane_valid;
+  logic [2:0] value_lane_position;
+
+  assign pair = phase[1:0];
+  assign entry = {1'b0, phase[1:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_read <= 1'b0;
+      value_read <= 1'b0;
+      key_lane_valid <= 1'b0;
+      value_lane_valid <= 1'b0;
+    end else begin
+      key_read <= !phase[2] && wave_key_valid[entry];
+      value_read <= phase[2] && wave_value_valid[entry];
+      key_lane_valid <= wave_key_valid[entry];
+      value_lane_valid <= phase[2] ? wave_value_valid[entry] : wave_value_valid[entry + 3'd1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    key_read_token <= wave_key_token[entry];
+    key_read_pair <= pair;
+    value_read_token <= wave_value_token[entry];
+    value_read_pair <= pair;
+    key_lane_position <= {pair, phase[2]};
+    value_lane_position <= {pair, !phase[2]};
+  end
+
+  // key lane for the dequantizer's input register
+  always_ff @(posedge clk) begin
+    lane_key_slot <= key_read_token[5];
+    lane_key_position <= key_lane_position;
+  end
+
+  // Start strobes: even positions at phase 4 and odd positions at phase 0, position p taking
+  // the wave chosen p / 2 frames before the one of position 0 or 1.
+  logic       start_valid;
+  logic       start_odd;
+  logic [3:0] start_qk;
+  logic [3:0] start_pv;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_valid <= 1'b0;
+    end else begin
+      start_valid <= (phase == 3'd0) || (phase == 3'd4);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_odd <= !phase[2];
+    for (int index = 0; index < 4; index++) begin
+      start_qk[index] <= phase[2] ? wave_key_valid[index] : wave_key_valid[index + 1];
+      start_pv[index] <= phase[2] ? wave_value_valid[index] : wave_value_valid[index + 1];
+    end
+  end
+
+  // Delay the slot controls to the spine head, together with the dequantizer latency.
+  localparam int HEAD_DELAY = 4;
+
+  logic       delay_key_valid [HEAD_DELAY];
+  logic [2:0] delay_key_position [HEAD_DELAY];
+  logic       delay_value_valid [HEAD_DELAY];
+  logic [2:0] delay_value_position [HEAD_DELAY];
+  logic       delay_start_valid [HEAD_DELAY];
+  logic       delay_start_odd [HEAD_DELAY];
+  logic [3:0] delay_start_qk [HEAD_DELAY];
+  logic [3:0] delay_start_pv [HEAD_DELAY];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < HEAD_DELAY; stage++) begin
+        delay_key_valid[stage] <= 1'b0;
+        delay_value_valid[stage] <= 1'b0;
+        delay_start_valid[stage] <= 1'b0;
+      end
+    end else begin
+      delay_key_valid[0] <= key_lane_valid;
+      delay_value_valid[0] <= value_lane_valid;
+      delay_start_valid[0] <= start_valid;
+      for (int stage = 1; stage < HEAD_DELAY; stage++) begin
+        delay_key_valid[stage] <= delay_key_valid[stage - 1];
+        delay_value_valid[stage] <= delay_value_valid[stage - 1];
+        delay_start_valid[stage] <= delay_start_valid[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_key_position[0] <= key_lane_position;
+    delay_value_position[0] <= value_lane_position;
+    delay_start_odd[0] <= start_odd;
+    delay_start_qk[0] <= start_qk;
+    delay_start_pv[0] <= start_pv;
+    for (int stage = 1; stage < HEAD_DELAY; stage++) begin
+      delay_key_position[stage] <= delay_key_position[stage - 1];
+      delay_value_position[stage] <= delay_value_position[stage - 1];
+      delay_start_odd[stage] <= delay_start_odd[stage - 1];
+      delay_start_qk[stage] <= delay_start_qk[stage - 1];
+      delay_start_pv[stage] <= delay_start_pv[stage - 1];
+    end
+  end
+
+  // head selects and strobes
+  logic [3:0] last_qk;
+  logic [3:0] last_pv;
+  logic       last_odd;
+
+  assign last_qk = delay_start_qk[HEAD_DELAY - 1];
+  assign last_pv = delay_start_pv[HEAD_DELAY - 1];
+  assign last_odd = delay_start_odd[HEAD_DELAY - 1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_key_select <= 8'd0;
+      head_value_select <= 8'd0;
+      head_start <= 8'd0;
+      head_start_qk <= 8'd0;
+      head_start_pv <= 8'd0;
+    end else begin
+      for (int position = 0; position < 8; position++) begin
+        head_key_select[position] <= delay_key_valid[HEAD_DELAY - 1] && (delay_key_position[HEAD_DELAY - 1] == 3'(position));
+        head_value_select[position] <= delay_value_valid[HEAD_DELAY - 1] && (delay_value_position[HEAD_DELAY - 1] == 3'(position));
+        if (delay_start_valid[HEAD_DELAY - 1] && (last_odd == position[0])) begin
+          head_start[position] <= last_qk[position / 2] || last_pv[position / 2];
+          head_start_qk[position] <= last_qk[position / 2];
+          head_start_pv[position] <= last_pv[position / 2];
+        end else begin
+          head_start[position] <= 1'b0;
+          head_start_qk[position] <= 1'b0;
+          head_start_pv[position] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Pick the probabilities of the wave whose value slice reaches the head in the next cycle.
+  logic [2:0] prob_index;
+
+  always_comb begin
+    case (phase)
+      3'd0: prob_index = 3'd5;
+      3'd1: prob_index = 3'd1;
+      3'd2: prob_index = 3'd2;
+      3'd3: prob_index = 3'd3;
+      3'd4: prob_index = 3'd4;
+      3'd5: prob_index = 3'd1;
+      3'd6: prob_index = 3'd2;
+      default: prob_index = 3'd3;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    {head_shift, head_prob} <= wave_prob[prob_index];
+  end
+
+  // probability queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prob_fill <= 2'd0;
+    end else begin
+      prob_fill <= prob_fill + {1'b0, prob_valid} - {1'b0, prob_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prob_pop) begin
+      prob_entry[0] <= prob_entry[1];
+    end
+    if (prob_valid && (prob_fill - {1'b0, prob_pop} == 2'd0)) begin
+      prob_entry[0] <= {prob_shift, prob_data};
+    end
+    if (prob_valid && (prob_fill - {1'b0, prob_pop} == 2'd1)) begin
+      prob_entry[1] <= {prob_shift, prob_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      probability_queue_depth: assert (!(prob_valid && !prob_pop && (prob_fill == 2'd2)));
+    end
+  end
+
+  // written-token counters of the sequence at the ingress
+  always_ff @(posedge clk) begin
+    if (!rst_n || header_valid) begin
+      keys_written <= 16'd0;
+      values_written <= 16'd0;
+      scales_written <= 16'd0;
+    end else begin
+      keys_written <= keys_written + {15'd0, key_token_written};
+      values_written <= values_written + {15'd0, value_token_written};
+      scales_written <= scales_written + {15'd0, scale_word_written};
+    end
+  end
+
+  // key side and header interlock
+  logic [5:0] query_hold;
+
+  assign header_allowed = !key_active && (query_hold == 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_active <= 1'b0;
+      key_issued <= 16'd0;
+      query_hold <= 6'd0;
+      seq_begin <= 1'b0;
+    end else begin
+      seq_begin <= key_go && (key_issued == 16'd0);
+      if (header_valid) begin
+        key_active <= 1'b1;
+        key_issued <= 16'd0;
+      end else if (key_go) begin
+        key_issued <= key_issued + 16'd1;
+        if (key_issued + 16'd1 == key_count) begin
+          key_active <= 1'b0;
+        end
+      end
+      if (key_go) begin
+        query_hold <= 6'(QUERY_HOLD);
+      end else if (query_hold != 6'd0) begin
+        query_hold <= query_hold - 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_valid) begin
+      key_count <= header_count;
+      key_slot <= header_slot;
+    end
+  end
+
+  assign seq_count = key_count;
+
+  // value side
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      value_active <= 1'b0;
+      value_lag <= 1'b0;
+      value_done <= 1'b0;
+      value_issued <= 16'd0;
+    end else begin
+      if (drain_finish) begin
+        value_active <= value_lag || header_valid;
+        value_lag <= 1'b0;
+        value_done <= 1'b0;
+        value_issued <= 16'd0;
+      end else if (header_valid) begin
+        if (value_active) begin
+          value_lag <= 1'b1;
+        end else begin
+          value_active <= 1'b1;
+          value_done <= 1'b0;
+          value_issued <= 16'd0;
+        end
+      end else if (value_go) begin
+        value_issued <= value_issued + 16'd1;
+        if (value_issued + 16'd1 == value_count) begin
+          value_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_finish && value_lag) begin
+      value_count <= key_count;
+      value_slot <= key_slot;
+    end else if ((drain_finish || !value_active) && header_valid) begin
+      value_count <= header_count;
+      value_slot <= header_slot;
+    end
+  end
+
+  // Drain: each head occupies a 64-cycle period, position p's select leaves the head 12 x p
+  // cycles into the head's period, and positions 6 and 7 fall into the next period.
+  logic drain_start;
+  logic period_start;
+
+  assign drain_start = value_done && !drain_running && (drain_wait == 6'd0);
+  assign period_start = drain_running && (drain_cycle == 6'd0);
+  assign drain_finish = drain_running && (drain_heads == 3'd4) && !drain_current_valid && drain_previous_valid && (drain_cycle == 6'(DRAIN_TAIL));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_running <= 1'b0;
+      drain_wait <= 6'd0;
+      drain_cycle <= 6'd0;
+      drain_heads <= 3'd0;
+      drain_current_valid <= 1'b0;
+      drain_previous_valid <= 1'b0;
+      head_issue <= 1'b0;
+    end else begin
+      head_issue <= 1'b0;
+      if (value_go && (value_issued + 16'd1 == value_count)) begin
+        drain_wait <= 6'(DRAIN_DELAY);
+      end else if (drain_wait != 6'd0) begin
+        drain_wait <= drain_wait - 6'd1;
+      end
+      if (drain_start) begin
+        drain_running <= 1'b1;
+        drain_cycle <= 6'd0;
+        drain_heads <= 3'd0;
+        drain_current_valid <= 1'b0;
+        drain_previous_valid <= 1'b0;
+      end else if (drain_running) begin
+        drain_cycle <= drain_cycle + 6'd1;
+        if (period_start) begin
+          drain_previous_valid <= drain_current_valid;
+          drain_previous_head <= drain_current_head;
+          if ((drain_heads != 3'd4) && head_room) begin
+            drain_current_valid <= 1'b1;
+            drain_current_head <= drain_heads[1:0];
+            drain_heads <= drain_heads + 3'd1;
+            head_issue <= 1'b1;
+          end else begin
+            drain_current_valid <= 1'b0;
+          end
+        end
+        if (drain_finish) begin
+          drain_running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_drain_select <= 8'd0;
+    end else begin
+      for (int position = 0; position < 6; position++) begin
+        head_drain_select[position] <= drain_running && drain_current_valid && (drain_cycle == 6'(12 * position + 1));
+      end
+      head_drain_select[6] <= drain_running && drain_previous_valid && (drain_cycle == 6'd9);
+      head_drain_select[7] <= drain_running && drain_previous_valid && (drain_cycle == 6'd21);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((drain_cycle == 6'd9) || (drain_cycle == 6'd21)) begin
+      head_drain_head <= drain_previous_head;
+    end else begin
+      head_drain_head <= drain_current_head;
+    end
+  end
+
+  // messages in flight
+  logic [3:0] messages;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      messages <= 4'd0;
+    end else begin
+      messages <= messages + {3'd0, message_push} - {3'd0, message_done};
+    end
+  end
+
+  assign status_busy = (messages != 4'd0);
+
+endmodule
