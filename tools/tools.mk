@@ -1,0 +1,32 @@
+# Tool commands
+
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+SIM := poppy
+THREADS := 8
+
+# Progress lines of the layout scripts carry a time stamp
+PROGRESS := { grep --line-buffered -E '^\[[0-9]{2}:[0-9]{2}:[0-9]{2}\]|^Error|ERROR' || true; }
+
+# Synthesis: top, folder, constraints, kept modules, macro libraries, black boxes, sources
+run_synth = $(SYNTH) tools/synth.tcl top=$(1) out=$(2) sdc=$(3) keep="$(4)" macro_libs="$(5)" \
+	blackboxes="$(6)" $(7) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; false; }; \
+	grep -E 'FLOW-040|FLOW-042' $(2)/synth.log
+
+# Layout step: script, log
+run_pnr = $(PNR) -threads $(THREADS) -no_splash -exit $(1) 2>&1 | tee $(2) | $(PROGRESS) || { tail -20 $(2); false; }
+
+# Picture of a DEF: script, log
+run_picture = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); false; }
+
+# Equivalence of a netlist with the RTL: level, netlist, stages, folder, sources
+run_equiv = tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
+
+# Stop at once if a tool is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(EQUIV) $(SIM); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: $(SYNTH) $(PNR) $(EQUIV) $(SIM) found"
