@@ -1,0 +1,167 @@
+# Fantail-KVA build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+.DEFAULT_GOAL := all
+include tools/tools.mk
+
+.PHONY: all clean
+all: place-kva_tile views-kva_tile place-fantail_kva
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+TILE := build/kva_tile
+TOP := build/fantail_kva
+
+# Sources as the design descriptions list them
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+TILE_RTL := $(call design_files,kva_tile)
+TOP_RTL := $(call design_files,fantail_kva)
+
+# Write the checksums of a stage's inputs and its settings, touching the stamp only when they change
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "settings: $(SETTINGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+FLOW_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/common/checks.tcl
+
+# Tile synthesis
+TILE_KEEP := kva_tile_regfile
+$(TILE)/synth.stamp: SETTINGS = $(TILE_KEEP)
+$(TILE)/synth.stamp: $(TILE_RTL) constraints/kva_tile.sdc tools/synth.tcl FORCE
+	$(stamp)
+$(TILE)/synth.v: $(TILE)/synth.stamp
+	$(call run_synth,kva_tile,$(TILE),constraints/kva_tile.sdc,$(TILE_KEEP),,,$(TILE_RTL))
+
+# Tile layout through placement
+$(TILE)/floorplan.stamp: $(TILE)/synth.v flow/kva_tile/floorplan.tcl flow/kva_tile/pins.tcl $(FLOW_COMMON) constraints/kva_tile.sdc FORCE
+	$(stamp)
+$(TILE)/floorplan.odb: $(TILE)/floorplan.stamp
+	BUILD_DIR=$(TILE) $(call run_pnr,flow/kva_tile/floorplan.tcl,$(TILE)/floorplan.log)
+$(TILE)/pdn.stamp: $(TILE)/floorplan.odb flow/kva_tile/pdn.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TILE)/pdn.odb: $(TILE)/pdn.stamp
+	BUILD_DIR=$(TILE) $(call run_pnr,flow/kva_tile/pdn.tcl,$(TILE)/pdn.log)
+$(TILE)/place.stamp: $(TILE)/pdn.odb flow/kva_tile/place.tcl flow/kva_tile/pins.tcl $(FLOW_COMMON) constraints/kva_tile.sdc FORCE
+	$(stamp)
+$(TILE)/placed.odb: $(TILE)/place.stamp
+	BUILD_DIR=$(TILE) $(call run_pnr,flow/kva_tile/place.tcl,$(TILE)/place.log)
+
+# Tile views for the top: abstract LEF and a timing model at each corner
+$(TILE)/views.stamp: $(TILE)/placed.odb flow/kva_tile/views.tcl $(FLOW_COMMON) constraints/kva_tile.sdc FORCE
+	$(stamp)
+TILE_VIEWS := $(TILE)/kva_tile.lef $(TILE)/kva_tile_slow.lib $(TILE)/kva_tile_typical.lib $(TILE)/kva_tile_fast.lib
+$(TILE_VIEWS) &: $(TILE)/views.stamp
+	for corner in slow typical fast; do \
+	  CORNER=$$corner BUILD_DIR=$(TILE) $(call run_pnr,flow/kva_tile/views.tcl,$(TILE)/views_$$corner.log); \
+	done
+
+.PHONY: synth-kva_tile floorplan-kva_tile pdn-kva_tile place-kva_tile views-kva_tile
+synth-kva_tile: $(TILE)/synth.v
+floorplan-kva_tile: $(TILE)/floorplan.odb
+pdn-kva_tile: $(TILE)/pdn.odb
+place-kva_tile: $(TILE)/placed.odb
+views-kva_tile: $(TILE)/kva_tile.lef
+
+# Top synthesis, with the tiles and SRAMs as black boxes
+TOP_MACRO_LIBS := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TILE)/kva_tile_slow.lib
+TOP_KEEP := kva_reset_sync kva_ingress kva_page_buffer kva_scale_buffer kva_dequant kva_sequencer kva_spine kva_softmax kva_normalize kva_egress kva_regs
+$(TOP)/synth.stamp: SETTINGS = $(TOP_KEEP) $(TOP_MACRO_LIBS)
+$(TOP)/synth.stamp: $(TOP_RTL) constraints/fantail_kva.sdc tools/synth.tcl $(TILE_VIEWS) FORCE
+	$(stamp)
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call run_synth,fantail_kva,$(TOP),constraints/fantail_kva.sdc,$(TOP_KEEP),$(TOP_MACRO_LIBS),kva_tile,$(TOP_RTL))
+
+.PHONY: synth-fantail_kva
+synth-fantail_kva: $(TOP)/synth.v
+
+# Top layout through placement
+TOP_FLOW := $(FLOW_COMMON) flow/fantail_kva/pins.tcl $(TILE_VIEWS)
+$(TOP)/floorplan.stamp: $(TOP)/synth.v flow/fantail_kva/floorplan.tcl $(TOP_FLOW) constraints/fantail_kva.sdc FORCE
+	$(stamp)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	BUILD_DIR=$(TOP) $(call run_pnr,flow/fantail_kva/floorplan.tcl,$(TOP)/floorplan.log)
+$(TOP)/pdn.stamp: $(TOP)/floorplan.odb flow/fantail_kva/pdn.tcl $(TOP_FLOW) FORCE
+	$(stamp)
+$(TOP)/pdn.odb: $(TOP)/pdn.stamp
+	BUILD_DIR=$(TOP) $(call run_pnr,flow/fantail_kva/pdn.tcl,$(TOP)/pdn.log)
+$(TOP)/place.stamp: $(TOP)/pdn.odb flow/fantail_kva/place.tcl $(TOP_FLOW) constraints/fantail_kva.sdc FORCE
+	$(stamp)
+$(TOP)/placed.odb: $(TOP)/place.stamp
+	BUILD_DIR=$(TOP) $(call run_pnr,flow/fantail_kva/place.tcl,$(TOP)/place.log)
+
+.PHONY: floorplan-fantail_kva pdn-fantail_kva place-fantail_kva
+floorplan-fantail_kva: $(TOP)/floorplan.odb
+pdn-fantail_kva: $(TOP)/pdn.odb
+place-fantail_kva: $(TOP)/placed.odb
+
+# Equivalence of the tile's placed netlist with its RTL
+$(TILE)/equiv.stamp: $(TILE)/placed.odb $(TILE_RTL) tools/equiv.sh FORCE
+	$(stamp)
+$(TILE)/equiv.pass: $(TILE)/equiv.stamp
+	$(call run_equiv,kva_tile,$(TILE)/placed.v,$(TILE)/stages,$(TILE)/equiv,$(TILE_RTL))
+	touch $@
+
+.PHONY: equiv-kva_tile
+equiv-kva_tile: $(TILE)/equiv.pass
+
+# Placement pictures
+.PHONY: picture-kva_tile picture-fantail_kva
+picture-kva_tile: $(TILE)/placed.odb
+	@mkdir -p doc/images
+	BUILD_DIR=$(TILE) MACRO_LEFS= RESOLUTION=0.1 PICTURE=doc/images/kva_tile_placed.png \
+	  $(call run_picture,flow/common/picture.tcl,$(TILE)/picture.log)
+picture-fantail_kva: $(TOP)/placed.odb
+	@mkdir -p doc/images
+	BUILD_DIR=$(TOP) MACRO_LEFS="$(PLATFORM)/lef/fakeram_256x64.lef $(TILE)/kva_tile.lef" RESOLUTION=0.5 PICTURE=doc/images/fantail_kva_placed.png \
+	  $(call run_picture,flow/common/picture.tcl,$(TOP)/picture.log)
+
+# Floorplan and scan check of each level, and its test on a damaged copy of the tile
+.PHONY: check-floorplan check-floorplan-kva_tile check-floorplan-fantail_kva check-floorplan-fails
+check_floorplan = LEVEL=$(1) BUILD_DIR=build/$(1) $(PNR) -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl 2>&1 \
+	| tee build/$(1)/check_floorplan.log | grep -E '^(PASS|FAIL|check)|rror'
+check-floorplan: check-floorplan-kva_tile
+check-floorplan-kva_tile: $(TILE)/placed.odb
+	$(call check_floorplan,kva_tile)
+check-floorplan-fantail_kva: $(TOP)/placed.odb
+	$(call check_floorplan,fantail_kva)
+check-floorplan-fails: $(TILE)/placed.odb
+	DAMAGE=tests/cases/floorplan_bad.tcl LEVEL=kva_tile BUILD_DIR=$(TILE) $(PNR) -threads $(THREADS) -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(TILE)/check_floorplan_bad.log 2>&1 && status=0 || status=$$?; \
+	grep -E '^FAIL pins/chain_heights' $(TILE)/check_floorplan_bad.log; \
+	if [ $$status -ne 1 ]; then echo "check-floorplan-fails: the check passed a damaged floorplan"; exit 1; fi; \
+	echo "check-floorplan-fails: the damaged floorplan was caught"
+
+# Early sign-off: the tile on its placed DEF, the top on its synthesized netlist
+.PHONY: early-kva_tile early-fantail_kva
+early-kva_tile: $(TILE)/placed.odb
+	signoff run signoff/kva_tile.toml --early $(TILE)/placed.def
+early-fantail_kva: $(TOP)/synth.v
+	signoff run signoff/fantail_kva.toml --early $(TOP)/synth.v
+
+# Sign-off of the sources alone, and of whole levels; the whole runs fail until the flow reaches GDS
+.PHONY: signoff signoff-sources signoff-kva_tile signoff-fantail_kva
+signoff: signoff-kva_tile signoff-fantail_kva
+signoff-sources:
+	signoff run signoff/kva_tile.toml --only lock,design,bench --out build/signoff-ci/kva_tile
+	signoff run signoff/fantail_kva.toml --only lock,design,bench --out build/signoff-ci/fantail_kva
+signoff-kva_tile:
+	signoff run signoff/kva_tile.toml
+signoff-fantail_kva:
+	signoff run signoff/fantail_kva.toml
+
+# Continuous integration, which goes on past a failure so that every check reports
+ifeq ($(MAKECMDGOALS),ci)
+MAKEFLAGS += --keep-going
+endif
+.PHONY: ci
+ci: tools-check signoff-sources place-kva_tile equiv-kva_tile check-floorplan-fails check-floorplan early-kva_tile early-fantail_kva
+
+# Remove the layout builds of both levels
+clean:
+	rm -rf $(TILE) $(TOP)

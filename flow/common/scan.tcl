@@ -1,0 +1,112 @@
+# Scan insertion
+
+# Swap each plain flop for its scan twin, with the enable on the scan_en net
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend nets [[$iterm getMTerm] getName] $net }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+    foreach {pin net} $nets {
+      [$scan findITerm $pin] connect $net
+    }
+    [$scan findITerm SE] connect $enable
+    incr swapped
+  }
+  return $swapped
+}
+
+# Return the net of a port, made if the port has none
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Return the net on a flop's output, made if it has none
+proc output_net {flop} {
+  set iterm [$flop findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Return the scan flops that a clock reaches, as {x y inst}
+proc scan_flops {clock} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+    if {$clock ni [lmap found $clocks { get_name $found }]} continue
+    set box [$inst getBBox]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+  return $flops
+}
+
+# Order flops in columns that run down and up in turn, starting at the north or south edge
+proc snake_order {flops start} {
+  set columns [expr {2 * max(1, round(sqrt([llength $flops]) / 8.0))}]
+  set per_column [expr {int(ceil([llength $flops] / double($columns)))}]
+  set by_x [lsort -integer -index 0 $flops]
+  set order {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set part [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
+    set down [expr {($column % 2 == 0) == ($start eq "north")}]
+    lappend order {*}[lsort -integer -index 1 {*}[expr {$down ? "-decreasing" : "-increasing"}] $part]
+  }
+  return $order
+}
+
+# Stitch the flops of one clock into chains by place, west to east, and return their lengths
+proc stitch_scan_chains {clock scan_ins scan_outs start} {
+  set block [ord::get_db_block]
+  set flops [lsort -integer -index 0 [scan_flops $clock]]
+  set count [llength $scan_ins]
+  set per_chain [expr {int(ceil([llength $flops] / double($count)))}]
+  set lengths {}
+  set chain 0
+  foreach scan_in $scan_ins scan_out $scan_outs {
+    set part [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set previous [port_net $scan_in]
+    foreach flop [snake_order $part $start] {
+      set inst [lindex $flop 2]
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst]
+    }
+
+    # Drop the tie cell on the scan output and drive the port from the last flop
+    set bterm [$block findBTerm $scan_out]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+      foreach iterm [$old getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [[[$iterm getInst] getMaster] getName]
+        if {![string match TIE* $driver]} { error "$scan_out is driven by $driver, not by a tie cell" }
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      $bterm disconnect
+      if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+    }
+    $bterm connect $previous
+    lappend lengths [llength $part]
+    incr chain
+  }
+  return $lengths
+}

@@ -1,0 +1,169 @@
+# Top floorplan
+
+set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef build/kva_tile/kva_tile.lef]
+set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib build/kva_tile/kva_tile_CORNER.lib]
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+
+# Read the netlist
+read_verilog $build/synth.v
+link_design fantail_kva
+read_sdc constraints/fantail_kva.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Sum the cell area of each region, each flop at its scan twin's area
+set units {}
+foreach {module path} [read [open $build/synth_modules.txt]] {
+  dict set units $path [expr {$module in {kva_softmax kva_normalize kva_egress} ? "east" : $module eq "kva_spine" ? "spine" : "west"}]
+}
+set area [dict create west 0.0 spine 0.0 east 0.0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set name [$master getName]
+  regsub {^DFFHQNx(\d)} $name {SDFHx\1} name
+  set scanned [$db findMaster $name]
+  set region west
+  set inst_name [string map {\\ {}} [$inst getName]]
+  dict for {path place} $units {
+    if {[string first "$path." $inst_name] == 0} { set region $place }
+  }
+  dict set area $region [expr {[dict get $area $region] + [$scanned getWidth] * [$scanned getHeight] / 1e6}]
+}
+dict for {region value} $area {
+  progress [format "floorplan: %s logic %.0f um2" $region $value]
+}
+
+# Find the tiles and SRAMs
+set tiles {}
+set srams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    kva_tile { lappend tiles [$inst getName] }
+    fakeram_256x64 { lappend srams [$inst getName] }
+  }
+}
+set tiles [lsort -dictionary $tiles]
+set srams [lsort -dictionary $srams]
+set tile_master [$db findMaster kva_tile]
+set sram_master [$db findMaster fakeram_256x64]
+set tile_width [expr {[$tile_master getWidth] / 1000.0}]
+set tile_height [expr {[$tile_master getHeight] / 1000.0}]
+set sram_width [expr {[$sram_master getWidth] / 1000.0}]
+set sram_height [expr {[$sram_master getHeight] / 1000.0}]
+progress "floorplan: [llength $tiles] tiles of $tile_width x $tile_height um, [llength $srams] SRAMs"
+
+# Size the rows of tiles, 5.4 um apart, and the spine channel between them for its logic at 52%,
+# but no lower than 10.8 um, which the clock trunk and the spine's buffers need
+set row_height 0.270
+set site_width 0.054
+set channel 5.4
+set row_length [expr {8 * $tile_width + 7 * $channel}]
+set spine_rows [expr {max(40, int(ceil([dict get $area spine] / 0.52 / $row_length / $row_height)))}]
+set spine_height [expr {$spine_rows * $row_height}]
+set core_height [expr {2 * $tile_height + $spine_height}]
+
+# Size the west region for its logic at 52% beside two columns of SRAMs, and the east region for its logic
+set sram_columns [expr {2 * ($sram_width + 2.16)}]
+set west_width [expr {$site_width * ceil(([dict get $area west] / 0.52 / $core_height + $sram_columns) / $site_width)}]
+set east_width [expr {$site_width * ceil([dict get $area east] / 0.52 / $core_height / $site_width)}]
+set core_width [expr {$west_width + $row_length + $east_width}]
+
+# Leave eight rows and forty sites around the core for the pins
+set margin_x [expr {40 * $site_width}]
+set margin_y [expr {8 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+progress [format "floorplan: die %.3f x %.3f um, west %.1f um, east %.1f um, spine channel %.2f um" \
+  $die_width $die_height $west_width $east_width $spine_height]
+
+# Place row 0 south in R0 and row 1 north in MX, so that both spine edges face the spine channel
+set row_x [expr {$margin_x + $west_width}]
+foreach name $tiles {
+  regexp {(\d+)$} $name -> index
+  set row [expr {$index / 8}]
+  set x [expr {$row_x + ($index % 8) * ($tile_width + $channel)}]
+  set y [expr {$margin_y + $row * ($tile_height + $spine_height)}]
+  place_macro -macro_name $name -location [list $x $y] -orientation [expr {$row ? "MX" : "R0"}]
+}
+
+# Keep the channels between tiles free of cells
+set dbu [$block getDbUnitsPerMicron]
+for {set row 0} {$row < 2} {incr row} {
+  set y [expr {$margin_y + $row * ($tile_height + $spine_height)}]
+  for {set gap 0} {$gap < 7} {incr gap} {
+    set x [expr {$row_x + $gap * ($tile_width + $channel) + $tile_width}]
+    odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
+      [expr {round(($x + $channel) * $dbu)}] [expr {round(($y + $tile_height) * $dbu)}]
+  }
+}
+
+# Place the SRAMs back to back in the middle of the west region: the first column faces
+# the ingress on the west, the second the dequantizer on the east
+set middle [expr {$margin_x + $west_width / 2}]
+set columns [list [lrange $srams 0 2] [lrange $srams 3 end]]
+foreach column $columns x [list [expr {$middle - $sram_width - 0.54}] [expr {$middle + 0.54}]] orient {R0 MY} {
+  set pitch [expr {$core_height / [llength $column]}]
+  set y [expr {$margin_y + ($pitch - $sram_height) / 2}]
+  foreach name $column {
+    set snapped [expr {$margin_y + $row_height * round(($y - $margin_y) / $row_height)}]
+    place_macro -macro_name $name -location [list [expr {$site_width * round($x / $site_width)}] $snapped] -orientation $orient
+    set y [expr {$y + $pitch}]
+  }
+}
+progress "floorplan: tiles and SRAMs placed"
+
+# Swap the flops for scan flops
+progress "floorplan: [swap_scan_flops] flops swapped for scan flops"
+
+# Hold each unit to its region: the spine in the channel, the input side west and the output side east
+proc unit_region {name box paths} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach path $paths {
+      if {[string first "$path." $inst_name] == 0} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  progress "floorplan: $count cells of [llength $paths] units held in the $name region"
+}
+set core_top [expr {$margin_y + $core_height}]
+set row_end [expr {$row_x + $row_length}]
+set spine_bottom [expr {$margin_y + $tile_height}]
+unit_region west [list $margin_x $margin_y [expr {$row_x - $channel}] $core_top] \
+  [dict keys [dict filter $units value west]]
+unit_region spine [list [expr {$row_x - 20}] $spine_bottom $row_end [expr {$spine_bottom + $spine_height}]] \
+  [dict keys [dict filter $units value spine]]
+unit_region east [list [expr {$row_end + $channel}] $margin_y [expr {$margin_x + $core_width}] $core_top] \
+  [dict keys [dict filter $units value east]]
+
+# Place taps and end caps, cutting rows around the macros, and out of the channels between tiles whole
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x [expr {$channel / 2}] -halo_width_y 0.54 -row_min_width 5
+
+# Place the pins
+source flow/fantail_kva/pins.tcl
+top_pin_constraints {*}[top_pin_region]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 5 -min_distance_in_tracks
+
+# Save the floorplan
+write_db $build/floorplan.odb
+write_def $build/floorplan.def
+progress "floorplan: wrote $build/floorplan.odb"

@@ -1,0 +1,94 @@
+# Top sign-off
+
+include = "signoff/fantail_kva.limits.toml"
+design = "designs/fantail_kva.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/fantail_kva/synth.v"
+def = "build/fantail_kva/final.def"
+gds = "build/fantail_kva/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fantail_kva.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fantail_kva.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "kva_tile"
+lef = "build/kva_tile/kva_tile.lef"
+gds = "build/kva_tile/final.gds"
+lib = { slow = "build/kva_tile/kva_tile_slow.lib", typical = "build/kva_tile/kva_tile_typical.lib", fast = "build/kva_tile/kva_tile_fast.lib" }
+
+# Port budgets beside the specification's: scan at 40% of its clock's period, and the
+# functional interfaces at their functional delays while shifting
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3748]
+output_ns = [0.0, 0.3748]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ingress_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "egress_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.940]
+output_ns = [0.0, 0.940]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the pins reach the registers directly while shifting"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
