@@ -46,7 +46,7 @@ module fantail_kva (
 
   import kva_pkg::*;
 
-  // reset synchronizers
+  // synchronize the resets
   logic clk_reset_sync;
   logic axi_reset_sync;
 
@@ -78,7 +78,12 @@ module fantail_kva (
     end
   end
 
-  assign core_rst_n = clk_reset_sync && (&reset_pipe);
+  // Register the core reset, so its wide fan-out hangs off a plain flop. It asserts one edge after
+  // the synchronizer, and the handshakes below are closed by the synchronizer itself meanwhile.
+  always_ff @(posedge clk) begin
+    core_rst_n <= clk_reset_sync && (&reset_pipe);
+  end
+
   assign tile_rst_n = reset_pipe[RESET_PIPE_STAGES-1];
 
   // register block
@@ -157,7 +162,7 @@ module fantail_kva (
   logic         page_token_last;
   logic         scale_write;
   logic         scale_slot;
-  logic [4:0]   scale_token;
+  logic [3:0]   scale_pair;
   logic [1:0]   scale_enable;
   logic         header_valid;
   logic [15:0]  header_count;
@@ -168,7 +173,7 @@ module fantail_kva (
   kva_ingress u_ingress (
     .clk                 (clk),
     .rst_n               (core_rst_n),
-    .ingress_valid       (ingress_valid),
+    .ingress_valid       (ingress_valid && clk_reset_sync),
     .ingress_first       (ingress_first),
     .ingress_data        (ingress_data),
     .ingress_ready       (ingress_ready_core),
@@ -194,7 +199,7 @@ module fantail_kva (
     .page_token_last     (page_token_last),
     .scale_write         (scale_write),
     .scale_slot          (scale_slot),
-    .scale_token         (scale_token),
+    .scale_pair          (scale_pair),
     .scale_enable        (scale_enable),
     .header_valid        (header_valid),
     .header_count        (header_count),
@@ -208,7 +213,7 @@ module fantail_kva (
 
   assign ingress_ready = ingress_ready_core && clk_reset_sync;
 
-  // read slots
+  // buffer the pages and value scales
   logic        key_read;
   logic [5:0]  key_read_token;
   logic [1:0]  key_read_pair;
@@ -256,7 +261,7 @@ module fantail_kva (
     .scan_en      (scan_en),
     .write_valid  (scale_write),
     .write_slot   (scale_slot),
-    .write_token  (scale_token),
+    .write_pair   (scale_pair),
     .write_enable (scale_enable),
     .write_data   (beat_data),
     .read         (value_read),
@@ -266,7 +271,7 @@ module fantail_kva (
     .word_written (scale_word_written)
   );
 
-  // dequantizer
+  // dequantize
   logic [127:0] key_data_row [2];
   logic [127:0] value_data_row [2];
 
@@ -291,7 +296,7 @@ module fantail_kva (
     .value_data_row1  (value_data_row[1])
   );
 
-  // sequencer
+  // sequence the waves and drains
   logic        seq_begin;
   logic [15:0] seq_count;
   logic        prob_valid;
@@ -360,7 +365,7 @@ module fantail_kva (
     end
   end
 
-  // spine, one chain a row
+  // drive the spine, one chain a row
   logic         spine_key_select [16];
   logic         spine_key_query [16];
   logic [1:0]   spine_key_head [16];
@@ -448,8 +453,8 @@ module fantail_kva (
     end
   end
 
-  // Chains: position 0 of each row takes the +0.0 partials from the spine, every other
-  // position its west neighbour's east pins.
+  // Link the chains. Position 0 of each row takes the +0.0 partials from the spine, every other
+  // position its west neighbor's east pins.
   logic        chain_in_valid [16];
   logic        chain_in_drain [16];
   logic        chain_in_sat [16];
@@ -937,10 +942,10 @@ module fantail_kva (
     .scan_in            (scan_in[31:30]),
     .scan_out           (scan_out[31:30])
   );
-  // top chains are stitched in layout
+  // tie off the top chains, stitched in layout
   assign scan_out[41:32] = '0;
 
-  // row-end port registers
+  // register the row ends
   logic        row_valid [2];
   logic        row_drain [2];
   logic        row_sat [2];
@@ -1027,7 +1032,7 @@ module fantail_kva (
     .message_room (message_room),
     .egress_valid (egress_valid_core),
     .egress_last  (egress_last),
-    .egress_ready (egress_ready),
+    .egress_ready (egress_ready && clk_reset_sync),
     .egress_data  (egress_data),
     .message_done (message_done)
   );

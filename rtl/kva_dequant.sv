@@ -55,16 +55,20 @@ module kva_dequant (
     end
   end
 
-  // input register
-  logic        input_key_slot;
-  logic [2:0]  input_key_position;
+  // register the inputs
+  logic [15:0] input_key_select [2];
   logic [31:0] input_key_code [2];
   logic [31:0] input_value_code [2];
   logic [31:0] input_value_scale [2];
 
+  // Decode the bank entry ahead of the register, one copy a row, to keep the decode and most of
+  // the select fan-out off the first element stage.
   always_ff @(posedge clk) begin
-    input_key_slot <= key_slot;
-    input_key_position <= key_position;
+    for (int row = 0; row < 2; row++) begin
+      for (int entry = 0; entry < 16; entry++) begin
+        input_key_select[row][entry] <= ({key_slot, key_position} == 4'(entry));
+      end
+    end
     input_key_code[0] <= key_code_row0;
     input_key_code[1] <= key_code_row1;
     input_value_code[0] <= value_code_row0;
@@ -76,12 +80,18 @@ module kva_dequant (
   // select the slice's scales from its own page's bank
   logic [255:0] key_scales [2];
 
-  for (genvar row = 0; row < 2; row++) begin : gen_key_scales
-    assign key_scales[row] = {bank_entries[input_key_slot][{1'(row), input_key_position, 1'b1}],
-                              bank_entries[input_key_slot][{1'(row), input_key_position, 1'b0}]};
+  always_comb begin
+    for (int row = 0; row < 2; row++) begin
+      key_scales[row] = '0;
+      for (int entry = 0; entry < 16; entry++) begin
+        key_scales[row] = key_scales[row] | ({256{input_key_select[row][entry]}} &
+                          {bank_entries[entry / 8][16 * row + 2 * (entry % 8) + 1],
+                           bank_entries[entry / 8][16 * row + 2 * (entry % 8)]});
+      end
+    end
   end
 
-  // elements
+  // dequantize 32 elements a cycle
   logic [127:0] key_result [2];
   logic [127:0] value_result [2];
 

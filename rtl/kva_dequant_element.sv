@@ -7,7 +7,7 @@ module kva_dequant_element (
   output logic [15:0] result
 );
 
-  // operand fields
+  // unpack the operands
   logic       scale_sign;
   logic [7:0] scale_exponent;
   logic       zero_sign;
@@ -40,7 +40,7 @@ module kva_dequant_element (
 
   assign code_normalized = code << code_shift;
 
-  // exact product, normalized to bit 11
+  // multiply exactly, normalizing to bit 11
   logic [11:0] product_raw;
   logic [11:0] product_significand;
   logic [8:0]  product_exponent;
@@ -99,7 +99,7 @@ module kva_dequant_element (
   // Clamp the shift at 15, because a smaller operand shifted by 14 or more only reaches the sticky bit.
   assign align_shift = (exponent_difference > 9'd15) ? 4'd15 : exponent_difference[3:0];
 
-  // first stage register
+  // register the first stage
   logic [11:0] stage1_large;
   logic [11:0] stage1_small;
   logic [3:0]  stage1_shift;
@@ -127,7 +127,7 @@ module kva_dequant_element (
   assign lost_mask = ~(13'h1fff << stage1_shift);
   assign sticky = |(small_extended & lost_mask);
 
-  // exact sum with sticky bit
+  // add exactly, with a sticky bit
   logic [14:0] large_operand;
   logic [14:0] small_operand;
   logic [14:0] sum;
@@ -136,45 +136,43 @@ module kva_dequant_element (
   assign small_operand = {1'b0, small_window, sticky};
   assign sum = stage1_subtract ? (large_operand - small_operand) : (large_operand + small_operand);
 
+  // register the second stage
+  logic [14:0] stage2_sum;
+  logic [8:0]  stage2_exponent;
+  logic        stage2_sign;
+
+  always_ff @(posedge clk) begin
+    stage2_sum <= sum;
+    stage2_exponent <= stage1_exponent;
+    stage2_sign <= stage1_sign;
+  end
+
   // count leading zeros
   logic [3:0] leading;
 
   always_comb begin
     leading = 4'd15;
     for (int bit_index = 0; bit_index < 15; bit_index++) begin
-      if (sum[bit_index]) begin
+      if (stage2_sum[bit_index]) begin
         leading = 4'(14 - bit_index);
       end
     end
   end
 
-  // second stage register
-  logic [14:0] stage2_sum;
-  logic [3:0]  stage2_leading;
-  logic [8:0]  stage2_exponent;
-  logic        stage2_sign;
-
-  always_ff @(posedge clk) begin
-    stage2_sum <= sum;
-    stage2_leading <= leading;
-    stage2_exponent <= stage1_exponent;
-    stage2_sign <= stage1_sign;
-  end
-
   // normalize and round to nearest even
   logic [14:0] normalized;
   logic        round_up;
-  logic [8:0]  rounded;
+  logic [7:0]  rounded;
   logic [10:0] result_exponent;
   logic [6:0]  result_fraction;
   logic        result_underflow;
   logic        result_overflow;
 
-  assign normalized = stage2_sum << stage2_leading;
+  assign normalized = stage2_sum << leading;
   assign round_up = normalized[6] && ((|normalized[5:0]) || normalized[7]);
-  assign rounded = {1'b0, normalized[14:7]} + {8'd0, round_up};
-  assign result_exponent = {2'b00, stage2_exponent} + 11'd1 + {10'd0, rounded[8]} - {7'd0, stage2_leading};
-  assign result_fraction = rounded[8] ? 7'd0 : rounded[6:0];
+  assign rounded = {1'b0, normalized[13:7]} + {7'd0, round_up};
+  assign result_exponent = {2'b00, stage2_exponent} + 11'd1 + {10'd0, rounded[7]} - {7'd0, leading};
+  assign result_fraction = rounded[6:0];
   assign result_underflow = result_exponent[10] || (result_exponent == 11'd0);
   assign result_overflow = !result_exponent[10] && (result_exponent >= 11'd255);
 

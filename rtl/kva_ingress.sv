@@ -40,7 +40,7 @@ module kva_ingress (
 
   output logic         scale_write,
   output logic         scale_slot,
-  output logic [4:0]   scale_token,
+  output logic [3:0]   scale_pair,
   output logic [1:0]   scale_enable,
 
   output logic         header_valid,
@@ -55,7 +55,7 @@ module kva_ingress (
   output logic         event_dropped
 );
 
-  // configuration register
+  // register the configuration
   logic        enable;
   logic [15:0] token_limit;
 
@@ -64,7 +64,7 @@ module kva_ingress (
     token_limit <= cfg_token_limit;
   end
 
-  // parser state, describing the next beat
+  // parser state, which describes the next beat
   typedef enum logic [1:0] {
     EXPECT_HEADER,
     EXPECT_QUERY,
@@ -86,7 +86,7 @@ module kva_ingress (
 
   assign token_real = (tokens_left != 16'd0);
 
-  // successor of the next beat
+  // work out the successor of the next beat
   mode_t       successor_mode;
   logic [5:0]  successor_query_index;
   logic        successor_scale_phase;
@@ -198,7 +198,7 @@ module kva_ingress (
 
   assign transfer = ingress_valid && ingress_ready;
 
-  // parser registers
+  // advance the parser
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ingress_ready <= 1'b0;
@@ -234,7 +234,7 @@ module kva_ingress (
     end
   end
 
-  // accepted beat register
+  // register the accepted beat
   logic       beat_header;
   logic       beat_dropped;
   logic       beat_query;
@@ -282,15 +282,29 @@ module kva_ingress (
     end
   end
 
-  // header
+  // Judge the header in the beat register and announce it one cycle later, which keeps the count
+  // comparison off the wide fan-out of the header event.
   logic header_malformed;
 
   assign header_malformed = (beat_data[15:0] == 16'd0) || (beat_data[15:0] > token_limit);
-  assign header_valid = beat_header && !header_malformed;
-  assign header_count = beat_data[15:0];
-  assign header_slot = beat_slot;
-  assign message_push = beat_header;
-  assign message_zero = header_malformed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_valid <= 1'b0;
+      message_push <= 1'b0;
+      event_bad_header <= 1'b0;
+    end else begin
+      header_valid <= beat_header && !header_malformed;
+      message_push <= beat_header;
+      event_bad_header <= beat_header && header_malformed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    header_count <= beat_data[15:0];
+    header_slot <= beat_slot;
+    message_zero <= header_malformed;
+  end
 
   // Keep the count of real tokens left, so padding beats are taken but never stored.
   always_ff @(posedge clk) begin
@@ -311,7 +325,7 @@ module kva_ingress (
     end
   end
 
-  // slot occupancy, set by this page and cleared once the sequencer has read the token
+  // mark slots busy until the sequencer has read them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       key_busy[0] <= 32'd0;
@@ -334,7 +348,7 @@ module kva_ingress (
     end
   end
 
-  // beat destinations
+  // route the beat
   assign query_valid = beat_query && !malformed;
   assign query_row = beat_query_index[3];
   assign query_position = beat_query_index[2:0];
@@ -351,11 +365,10 @@ module kva_ingress (
 
   assign scale_write = beat_value_scale && (real_history != 2'b00);
   assign scale_slot = beat_slot;
-  assign scale_token = {beat_token_index[4:1], 1'b0};
+  assign scale_pair = beat_token_index[4:1];
   assign scale_enable = {real_history[0], real_history[1]};
 
-  // events
-  assign event_bad_header = beat_header && header_malformed;
+  // report events
   assign event_framing = beat_first;
   assign event_dropped = beat_dropped;
 

@@ -38,7 +38,7 @@ module kva_page_buffer (
   assign word0 = write_address[1] ? write_data[127:64] : write_data[63:0];
   assign word1 = write_address[1] ? write_data[63:0] : write_data[127:64];
 
-  // keys, SRAMs 0 and 1
+  // store keys in SRAMs 0 and 1
   kva_page_pair u_key_pair (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -56,7 +56,7 @@ module kva_page_buffer (
     .token_written    (key_token_written)
   );
 
-  // values, SRAMs 2 and 3
+  // store values in SRAMs 2 and 3
   kva_page_pair u_value_pair (
     .clk              (clk),
     .rst_n            (rst_n),

@@ -25,7 +25,7 @@ module kva_page_pair (
 
   localparam int DEPTH = 4;
 
-  // write buffer entries
+  // write buffer
   logic [63:0] entry_word0 [DEPTH];
   logic [63:0] entry_word1 [DEPTH];
   logic [7:0]  entry_address [DEPTH];
@@ -75,7 +75,7 @@ module kva_page_pair (
     assign entry_last[index] = last;
   end
 
-  // buffer pointers
+  // move the buffer pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_index <= 2'd0;
@@ -99,7 +99,7 @@ module kva_page_pair (
     end
   end
 
-  // SRAM ports
+  // drive the SRAMs
   logic [7:0]  write_target;
   logic [63:0] write_data0;
   logic [63:0] write_data1;
@@ -142,7 +142,7 @@ module kva_page_pair (
     end
   end
 
-  // read slot
+  // select the lane's words
   logic        fresh;
   logic        row_swap;
   logic [63:0] row_word0;

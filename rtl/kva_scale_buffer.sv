@@ -4,10 +4,10 @@ module kva_scale_buffer (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // value-scale beat, words for an even token and the next one
+  // value-scale beat, words for the two tokens of a pair
   input  logic         write_valid,
   input  logic         write_slot,
-  input  logic [4:0]   write_token,
+  input  logic [3:0]   write_pair,
   input  logic [1:0]   write_enable,
   input  logic [127:0] write_data,
 
@@ -22,10 +22,10 @@ module kva_scale_buffer (
   output logic         word_written
 );
 
-  // beat holding register
+  // hold the beat
   logic [127:0] held_data;
   logic [1:0]   held_pending;
-  logic [5:0]   held_token;
+  logic [4:0]   held_pair;
   logic         held_clk;
   logic         write_word;
   logic         word_index;
@@ -39,7 +39,7 @@ module kva_scale_buffer (
 
   always_ff @(posedge held_clk) begin
     held_data <= write_data;
-    held_token <= {write_slot, write_token};
+    held_pair <= {write_slot, write_pair};
   end
 
   // Words wait for a cycle in which the value lane does not read.
@@ -67,11 +67,11 @@ module kva_scale_buffer (
     end
   end
 
-  // SRAM
+  // drive the SRAM
   logic [7:0]  address;
   logic [63:0] read_data;
 
-  assign address = read ? {2'b00, read_token} : {2'b00, held_token[5:1], word_index};
+  assign address = read ? {2'b00, read_token} : {2'b00, held_pair, word_index};
 
   kva_sram_256x64 u_sram (
     .clk        (clk),
@@ -82,7 +82,7 @@ module kva_scale_buffer (
     .read_data  (read_data)
   );
 
-  // read slot
+  // select each row's group
   logic        fresh;
   logic [63:0] odd_delay [4];
 

@@ -68,7 +68,7 @@ module kva_sequencer (
   // The last drain word has left both chains this many cycles into the period after the last head.
   localparam int DRAIN_TAIL = 44;
 
-  // frame phase
+  // count the frame phase
   logic [2:0] phase;
   logic       frame_end;
 
@@ -125,7 +125,7 @@ module kva_sequencer (
   assign value_go = frame_end && value_active && !value_done && (prob_fill != 2'd0) && value_data_ready;
   assign prob_pop = value_go;
 
-  // wave history, entry k holds the wave chosen k frames ago
+  // Keep the waves of the last six frames, entry k holding the wave chosen k frames ago.
   logic       wave_key_valid [6];
   logic [5:0] wave_key_token [6];
   logic       wave_value_valid [6];
@@ -225,7 +225,7 @@ module kva_sequencer (
     value_lane_position <= {pair, !phase[2]};
   end
 
-  // key lane for the dequantizer's input register
+  // pass the key lane to the dequantizer
   always_ff @(posedge clk) begin
     lane_key_slot <= key_read_token[5];
     lane_key_position <= key_lane_position;
@@ -300,7 +300,7 @@ module kva_sequencer (
     end
   end
 
-  // head selects and strobes
+  // decode selects and strobes at the head
   logic [3:0] last_qk;
   logic [3:0] last_pv;
   logic       last_odd;
@@ -353,7 +353,7 @@ module kva_sequencer (
     {head_shift, head_prob} <= wave_prob[prob_index];
   end
 
-  // probability queue
+  // queue the probabilities
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prob_fill <= 2'd0;
@@ -380,7 +380,7 @@ module kva_sequencer (
     end
   end
 
-  // written-token counters of the sequence at the ingress
+  // count written tokens of the sequence at the ingress
   always_ff @(posedge clk) begin
     if (!rst_n || header_valid) begin
       keys_written <= 16'd0;
@@ -393,7 +393,7 @@ module kva_sequencer (
     end
   end
 
-  // key side and header interlock
+  // issue key waves and hold the next header
   logic [5:0] query_hold;
 
   assign header_allowed = !key_active && (query_hold == 6'd0);
@@ -432,28 +432,27 @@ module kva_sequencer (
 
   assign seq_count = key_count;
 
-  // value side
+  // issue value waves
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       value_active <= 1'b0;
       value_lag <= 1'b0;
       value_done <= 1'b0;
       value_issued <= 16'd0;
+    end else if (drain_finish) begin
+      value_active <= value_lag || header_valid;
+      value_lag <= 1'b0;
+      value_done <= 1'b0;
+      value_issued <= 16'd0;
+    end else if (header_valid && !value_active) begin
+      value_active <= 1'b1;
+      value_done <= 1'b0;
+      value_issued <= 16'd0;
     end else begin
-      if (drain_finish) begin
-        value_active <= value_lag || header_valid;
-        value_lag <= 1'b0;
-        value_done <= 1'b0;
-        value_issued <= 16'd0;
-      end else if (header_valid) begin
-        if (value_active) begin
-          value_lag <= 1'b1;
-        end else begin
-          value_active <= 1'b1;
-          value_done <= 1'b0;
-          value_issued <= 16'd0;
-        end
-      end else if (value_go) begin
+      if (header_valid) begin
+        value_lag <= 1'b1;
+      end
+      if (value_go) begin
         value_issued <= value_issued + 16'd1;
         if (value_issued + 16'd1 == value_count) begin
           value_done <= 1'b1;
@@ -544,7 +543,7 @@ module kva_sequencer (
     end
   end
 
-  // messages in flight
+  // count messages in flight
   logic [3:0] messages;
 
   always_ff @(posedge clk) begin

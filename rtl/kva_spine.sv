@@ -57,7 +57,9 @@ module kva_spine (
   logic [7:0]   stage_start_pv [STAGES];
   logic [7:0]   stage_drain_select [STAGES];
 
-  // data stages
+  // Each data stage loads the complement of the one before, so odd stages hold inverted data.
+  // The library's flops have an inverted output only, and alternating the stored polarity lets
+  // a stage load the previous one without an inverter per bit.
   always_ff @(posedge clk) begin
     stage_key_data[0] <= key_data;
     stage_key_query[0] <= key_query;
@@ -67,17 +69,17 @@ module kva_spine (
     stage_value_shift[0] <= value_shift;
     stage_drain_head[0] <= drain_head;
     for (int stage = 1; stage < STAGES; stage++) begin
-      stage_key_data[stage] <= stage_key_data[stage - 1];
-      stage_key_query[stage] <= stage_key_query[stage - 1];
-      stage_key_head[stage] <= stage_key_head[stage - 1];
-      stage_value_data[stage] <= stage_value_data[stage - 1];
-      stage_value_prob[stage] <= stage_value_prob[stage - 1];
-      stage_value_shift[stage] <= stage_value_shift[stage - 1];
-      stage_drain_head[stage] <= stage_drain_head[stage - 1];
+      stage_key_data[stage] <= ~stage_key_data[stage - 1];
+      stage_key_query[stage] <= ~stage_key_query[stage - 1];
+      stage_key_head[stage] <= ~stage_key_head[stage - 1];
+      stage_value_data[stage] <= ~stage_value_data[stage - 1];
+      stage_value_prob[stage] <= ~stage_value_prob[stage - 1];
+      stage_value_shift[stage] <= ~stage_value_shift[stage - 1];
+      stage_drain_head[stage] <= ~stage_drain_head[stage - 1];
     end
   end
 
-  // control stages
+  // shift the controls
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int stage = 0; stage < STAGES; stage++) begin
@@ -106,23 +108,35 @@ module kva_spine (
     end
   end
 
-  // tap each position at its depth
+  // tap each position at its depth, restoring the polarity of odd stages
   for (genvar position = 0; position < 8; position++) begin : gen_tap
     localparam int TAP = HEAD_DEPTH + position - 1;
+    localparam logic INVERTED = (TAP % 2) == 1;
 
     assign tile_key_select[position] = stage_key_select[TAP][position];
-    assign tile_key_query[position] = stage_key_query[TAP];
-    assign tile_key_head[position] = stage_key_head[TAP];
-    assign tile_key_data[position] = stage_key_data[TAP];
     assign tile_value_select[position] = stage_value_select[TAP][position];
-    assign tile_value_data[position] = stage_value_data[TAP];
-    assign tile_value_prob[position] = stage_value_prob[TAP];
-    assign tile_value_shift[position] = stage_value_shift[TAP];
     assign tile_start[position] = stage_start[TAP][position];
     assign tile_start_qk[position] = stage_start_qk[TAP][position];
     assign tile_start_pv[position] = stage_start_pv[TAP][position];
     assign tile_drain_select[position] = stage_drain_select[TAP][position];
-    assign tile_drain_head[position] = stage_drain_head[TAP];
+
+    if (INVERTED) begin : gen_inverted
+      assign tile_key_query[position] = ~stage_key_query[TAP];
+      assign tile_key_head[position] = ~stage_key_head[TAP];
+      assign tile_key_data[position] = ~stage_key_data[TAP];
+      assign tile_value_data[position] = ~stage_value_data[TAP];
+      assign tile_value_prob[position] = ~stage_value_prob[TAP];
+      assign tile_value_shift[position] = ~stage_value_shift[TAP];
+      assign tile_drain_head[position] = ~stage_drain_head[TAP];
+    end else begin : gen_true
+      assign tile_key_query[position] = stage_key_query[TAP];
+      assign tile_key_head[position] = stage_key_head[TAP];
+      assign tile_key_data[position] = stage_key_data[TAP];
+      assign tile_value_data[position] = stage_value_data[TAP];
+      assign tile_value_prob[position] = stage_value_prob[TAP];
+      assign tile_value_shift[position] = stage_value_shift[TAP];
+      assign tile_drain_head[position] = stage_drain_head[TAP];
+    end
   end
 
   // Position 0 gets a +0.0 partial for each head in pin cycles n + 8 .. n + 11 of a query-key start in n.
@@ -138,11 +152,11 @@ module kva_spine (
     end
   end
 
-  // slot checks at the head
+  // check slots at the head
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      key_slot_shared: assert ((key_select & (key_select - 8'd1)) == 8'd0);
-      value_slot_shared: assert ((value_select & (value_select - 8'd1)) == 8'd0);
+      key_slot_collision: assert ((key_select & (key_select - 8'd1)) == 8'd0);
+      value_slot_collision: assert ((value_select & (value_select - 8'd1)) == 8'd0);
     end
   end
 
