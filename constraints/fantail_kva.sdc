@@ -64,9 +64,11 @@ set_output_delay {*}$axi -min 0 [get_ports -filter {direction == output} s_axi_*
 # Scan, the last chain on axi_clk and the others on clk
 set_input_delay {*}$core -max [expr {0.4 * $period}] [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
-for {set chain 0} {$chain < 42} {incr chain} {
-  set clock [expr {$chain == 41 ? $axi : $core}]
-  set budget [expr {0.4 * ($chain == 41 ? $axi_period : $period)}]
+set chains [llength [get_ports scan_in*]]
+set axi_chain [expr {$chains - 1}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set clock [expr {$chain == $axi_chain ? $axi : $core}]
+  set budget [expr {0.4 * ($chain == $axi_chain ? $axi_period : $period)}]
   set_input_delay {*}$clock -max $budget [get_ports scan_in[$chain]]
   set_input_delay {*}$clock -min 0 [get_ports scan_in[$chain]]
   set_output_delay {*}$clock -max $budget [get_ports scan_out[$chain]]

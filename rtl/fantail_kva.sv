@@ -39,8 +39,8 @@ module fantail_kva (
   // scan
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [41:0]  scan_in,
-  output logic [41:0]  scan_out
+  input  logic [63:0]  scan_in,
+  output logic [63:0]  scan_out
 );
 
 
@@ -55,6 +55,25 @@ module fantail_kva (
     .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (clk_reset_sync)
+  );
+
+  // Give each stream port its own synchronizer beside it, so the gate that closes the port on
+  // reset needs no wire across the die.
+  logic ingress_reset_sync;
+  logic egress_reset_sync;
+
+  kva_reset_sync u_ingress_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (ingress_reset_sync)
+  );
+
+  kva_reset_sync u_egress_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (egress_reset_sync)
   );
 
   kva_reset_sync u_axi_reset_sync (
@@ -173,7 +192,7 @@ module fantail_kva (
   kva_ingress u_ingress (
     .clk                 (clk),
     .rst_n               (core_rst_n),
-    .ingress_valid       (ingress_valid && clk_reset_sync),
+    .ingress_valid       (ingress_valid && ingress_reset_sync),
     .ingress_first       (ingress_first),
     .ingress_data        (ingress_data),
     .ingress_ready       (ingress_ready_core),
@@ -211,7 +230,7 @@ module fantail_kva (
     .event_dropped       (event_dropped)
   );
 
-  assign ingress_ready = ingress_ready_core && clk_reset_sync;
+  assign ingress_ready = ingress_ready_core && ingress_reset_sync;
 
   // buffer the pages and value scales
   logic        key_read;
@@ -504,8 +523,8 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[0]),
     .chain_out_data     (chain_out_data[0]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[1:0]),
-    .scan_out           (scan_out[1:0])
+    .scan_in            (scan_in[2:0]),
+    .scan_out           (scan_out[2:0])
   );
 
   kva_tile u_tile_1 (
@@ -533,8 +552,8 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[1]),
     .chain_out_data     (chain_out_data[1]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[3:2]),
-    .scan_out           (scan_out[3:2])
+    .scan_in            (scan_in[5:3]),
+    .scan_out           (scan_out[5:3])
   );
 
   kva_tile u_tile_2 (
@@ -562,8 +581,8 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[2]),
     .chain_out_data     (chain_out_data[2]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[5:4]),
-    .scan_out           (scan_out[5:4])
+    .scan_in            (scan_in[8:6]),
+    .scan_out           (scan_out[8:6])
   );
 
   kva_tile u_tile_3 (
@@ -591,8 +610,8 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[3]),
     .chain_out_data     (chain_out_data[3]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[7:6]),
-    .scan_out           (scan_out[7:6])
+    .scan_in            (scan_in[11:9]),
+    .scan_out           (scan_out[11:9])
   );
 
   kva_tile u_tile_4 (
@@ -620,8 +639,8 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[4]),
     .chain_out_data     (chain_out_data[4]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[9:8]),
-    .scan_out           (scan_out[9:8])
+    .scan_in            (scan_in[14:12]),
+    .scan_out           (scan_out[14:12])
   );
 
   kva_tile u_tile_5 (
@@ -649,8 +668,8 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[5]),
     .chain_out_data     (chain_out_data[5]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[11:10]),
-    .scan_out           (scan_out[11:10])
+    .scan_in            (scan_in[17:15]),
+    .scan_out           (scan_out[17:15])
   );
 
   kva_tile u_tile_6 (
@@ -678,8 +697,8 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[6]),
     .chain_out_data     (chain_out_data[6]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[13:12]),
-    .scan_out           (scan_out[13:12])
+    .scan_in            (scan_in[20:18]),
+    .scan_out           (scan_out[20:18])
   );
 
   kva_tile u_tile_7 (
@@ -707,8 +726,8 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[7]),
     .chain_out_data     (chain_out_data[7]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[15:14]),
-    .scan_out           (scan_out[15:14])
+    .scan_in            (scan_in[23:21]),
+    .scan_out           (scan_out[23:21])
   );
 
   kva_tile u_tile_8 (
@@ -736,8 +755,8 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[8]),
     .chain_out_data     (chain_out_data[8]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[17:16]),
-    .scan_out           (scan_out[17:16])
+    .scan_in            (scan_in[26:24]),
+    .scan_out           (scan_out[26:24])
   );
 
   kva_tile u_tile_9 (
@@ -765,8 +784,8 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[9]),
     .chain_out_data     (chain_out_data[9]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[19:18]),
-    .scan_out           (scan_out[19:18])
+    .scan_in            (scan_in[29:27]),
+    .scan_out           (scan_out[29:27])
   );
 
   kva_tile u_tile_10 (
@@ -794,8 +813,8 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[10]),
     .chain_out_data     (chain_out_data[10]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[21:20]),
-    .scan_out           (scan_out[21:20])
+    .scan_in            (scan_in[32:30]),
+    .scan_out           (scan_out[32:30])
   );
 
   kva_tile u_tile_11 (
@@ -823,8 +842,8 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[11]),
     .chain_out_data     (chain_out_data[11]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[23:22]),
-    .scan_out           (scan_out[23:22])
+    .scan_in            (scan_in[35:33]),
+    .scan_out           (scan_out[35:33])
   );
 
   kva_tile u_tile_12 (
@@ -852,8 +871,8 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[12]),
     .chain_out_data     (chain_out_data[12]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[25:24]),
-    .scan_out           (scan_out[25:24])
+    .scan_in            (scan_in[38:36]),
+    .scan_out           (scan_out[38:36])
   );
 
   kva_tile u_tile_13 (
@@ -881,8 +900,8 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[13]),
     .chain_out_data     (chain_out_data[13]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[27:26]),
-    .scan_out           (scan_out[27:26])
+    .scan_in            (scan_in[41:39]),
+    .scan_out           (scan_out[41:39])
   );
 
   kva_tile u_tile_14 (
@@ -910,8 +929,8 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[14]),
     .chain_out_data     (chain_out_data[14]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[29:28]),
-    .scan_out           (scan_out[29:28])
+    .scan_in            (scan_in[44:42]),
+    .scan_out           (scan_out[44:42])
   );
 
   kva_tile u_tile_15 (
@@ -939,11 +958,12 @@ module fantail_kva (
     .chain_out_sat      (chain_out_sat[15]),
     .chain_out_data     (chain_out_data[15]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[31:30]),
-    .scan_out           (scan_out[31:30])
+    .scan_in            (scan_in[47:45]),
+    .scan_out           (scan_out[47:45])
   );
+
   // tie off the top chains, stitched in layout
-  assign scan_out[41:32] = '0;
+  assign scan_out[63:48] = '0;
 
   // register the row ends
   logic        row_valid [2];
@@ -1032,11 +1052,11 @@ module fantail_kva (
     .message_room (message_room),
     .egress_valid (egress_valid_core),
     .egress_last  (egress_last),
-    .egress_ready (egress_ready && clk_reset_sync),
+    .egress_ready (egress_ready && egress_reset_sync),
     .egress_data  (egress_data),
     .message_done (message_done)
   );
 
-  assign egress_valid = egress_valid_core && clk_reset_sync;
+  assign egress_valid = egress_valid_core && egress_reset_sync;
 
 endmodule

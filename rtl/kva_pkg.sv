@@ -27,8 +27,8 @@ package kva_pkg;
   localparam int ACC_FRACTION_BITS = 12;
 
   // scan
-  localparam int TILE_SCAN_CHAINS = 2;
-  localparam int TOP_SCAN_CHAINS = 10;
+  localparam int TILE_SCAN_CHAINS = 3;
+  localparam int TOP_SCAN_CHAINS = 16;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   /* verilator lint_on UNUSEDPARAM */

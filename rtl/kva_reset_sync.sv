@@ -27,7 +27,21 @@ module kva_reset_sync (
     .QN     (stage2_qn)
   );
 
-  // Scan bypasses the synchronizer so that test controls reset directly.
-  assign rst_n_out = scan_mode ? rst_n_in : stage2_qn;
+  // Bypass the synchronizer in scan mode with fixed cells. Synthesis otherwise folds the select
+  // into a gate that takes rst_n_in on two inputs, where case analysis on scan_mode cannot cut it.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_mode_invert (
+    .A (scan_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (stage2_qn),
+    .A2 (functional_mode),
+    .B1 (rst_n_in),
+    .B2 (scan_mode),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -35,9 +35,9 @@ module kva_tile #(
   // scan
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [1:0]   scan_in,
+  input  logic [2:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [1:0]   scan_out
+  output logic [2:0]   scan_out
 );
 
   import kva_pkg::*;

@@ -80,8 +80,8 @@ module fantail_kva_tb;
   logic [1:0]   s_axi_rresp;
   logic         scan_en;
   logic         scan_mode;
-  logic [41:0]  scan_in;
-  logic [41:0]  scan_out;
+  logic [63:0]  scan_in;
+  logic [63:0]  scan_out;
 
   fantail_kva dut (
     .clk           (clk),

@@ -73,8 +73,8 @@ module kva_tile_tb;
   logic         chain_out_sat;
   logic [31:0]  chain_out_data;
   logic         scan_en;
-  logic [1:0]   scan_in;
-  logic [1:0]   scan_out;
+  logic [2:0]   scan_in;
+  logic [2:0]   scan_out;
 
   kva_tile dut (
     .clk                (clk),
@@ -405,7 +405,7 @@ module kva_tile_tb;
     latency = -1;
     rst_n = 1'b0;
     scan_en = 1'b0;
-    scan_in = 2'b00;
+    scan_in = 3'b000;
     inputs[0] = '0;
     drive(0);
 
