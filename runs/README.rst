@@ -1,0 +1,67 @@
+====
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with a short
+record of its cause and fix. Figures are at the SS corner (0.63 V, 100 C) with
+OCV and uncertainty in, unless a column says otherwise. Hold before the clock
+tree is shown for information only. Area is the placed standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R1
+     - both
+     - 45aff6f, 6e0a323
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r01_first_synthesis`
+   * - R2
+     - kva_tile
+     - 509b4e8
+     - global placement
+     - +39.9
+     - 0
+     - -25.7 (no tree)
+     - not run
+     - not run
+     - 3,207.6
+     - :doc:`r02_tile_placement`
+   * - R3
+     - fantail_kva
+     - 509b4e8
+     - global placement
+     - -907
+     - -167,860
+     - not run
+     - not run
+     - not run
+     - 18,125
+     - :doc:`r03_top_placement`
+   * - R4
+     - kva_tile
+     - 1e5cb47
+     - global placement
+     - +30.9
+     - 0
+     - -25.0 (no tree)
+     - not run
+     - not run
+     - 3,209.6
+     - :doc:`r04_tile_three_chains`
