@@ -338,10 +338,18 @@ class TileToken:
 
 
 @dataclass
+class QueryReload:
+    token: int
+    head: int
+    query: list
+
+
+@dataclass
 class TileCase:
     name: str
     query: list
     tokens: list
+    reloads: list = field(default_factory=list)
 
 
 def random_normal_bf16(rng, sigma):
@@ -444,6 +452,172 @@ def case_tile_special():
     return TileCase("tile_special", query, tokens)
 
 
+def fp32_bits(sign, biased, significand):
+    return (sign << 31) | (biased << 23) | (significand & 0x7FFFFF)
+
+
+def chain_lead(west, local):
+    # find the leading bit of the exact chain sum in the adder's frame, whose unit
+    # lies 26 bits below the leading bit of the larger operand's binade
+    operands = [bits for bits in (west, local) if (bits >> 23) & 0xFF]
+    total, exponent = model.exact_sum([model.decode_fp32(west), model.decode_fp32(local)])
+    if total == 0:
+        return None
+    largest = max((bits >> 23) & 0xFF for bits in operands)
+    return abs(total).bit_length() - 1 + exponent - (largest - 153)
+
+
+def cancelling_pairs(rng):
+    # pair a BF16 key, which a query element of 1.0 makes the local sum, with a west partial
+    pairs = []
+
+    def local_bits(sign, biased, fraction):
+        return (sign << 15) | (biased << 7) | fraction
+
+    # same binade, opposite signs, significands 2^k apart
+    for power in range(23):
+        sign = rng.getrandbits(1)
+        biased = rng.randint(96, 160)
+        fraction = rng.getrandbits(7)
+        significand = (128 + fraction) << 16
+        step = 1 << power
+        west = significand + step if significand + step < 1 << 24 else significand - step
+        pairs.append((local_bits(sign, biased, fraction), fp32_bits(1 - sign, biased, west)))
+
+    # a power of two against a west partial just below it
+    for power in range(5):
+        sign = rng.getrandbits(1)
+        biased = rng.randint(96, 160)
+        pairs.append((local_bits(sign, biased, 0), fp32_bits(1 - sign, biased - 1, (1 << 24) - (1 << power))))
+
+    # a west partial one binade above a local sum just below two
+    for offset in (0, 3):
+        sign = rng.getrandbits(1)
+        biased = rng.randint(96, 160)
+        pairs.append((local_bits(sign, biased, 0x7F), fp32_bits(1 - sign, biased + 1, (1 << 23) + offset)))
+
+    # a carry out, plain sums, a far operand and exact cancellation
+    sign = rng.getrandbits(1)
+    pairs.append((local_bits(sign, 130, 0x40), fp32_bits(sign, 130, 0xE00001)))
+    pairs.append((local_bits(0, 140, 0x11), fp32_bits(0, 137, 0x9ABCDE)))
+    pairs.append((local_bits(1, 120, 0x25), fp32_bits(0, 115, 0xFFFFFF)))
+    pairs.append((local_bits(0, 150, 0x01), fp32_bits(1, 110, 0x800001)))
+    pairs.append((local_bits(1, 127, 0x33), fp32_bits(0, 127, 0xB30000)))
+    pairs.append((local_bits(0, 100, 0x55), 0x80000000))
+
+    # operands whose exponent has a single bit set, and results near the smallest normal
+    for bit in range(8):
+        sign = rng.getrandbits(1)
+        pairs.append((local_bits(sign, 1 << bit, rng.getrandbits(7)), fp32_bits(sign, 1 << bit, rng.getrandbits(23))))
+    pairs.append((local_bits(0, 2, 0), fp32_bits(1, 1, 0x800000)))
+    pairs.append((local_bits(1, 2, 0x40), 0x00000000))
+    pairs.append((local_bits(0, 3, 0), fp32_bits(1, 2, 0xFFFFFF)))
+    pairs.append((local_bits(1, 1, 0x22), fp32_bits(0, 1, 0x900000)))
+    pairs.append((local_bits(0, 2, 0), fp32_bits(1, 1, 0xB00000)))
+    pairs.append((local_bits(1, 2, 0), fp32_bits(0, 1, 0xD00000)))
+    return pairs
+
+
+def case_tile_edges():
+    rng = random.Random(2003)
+    one = bf16(1.0)
+
+    # give head h the query element 1.0 on channel 2h, so a zero on channel 2h + 1
+    # makes the local sum equal to the key element
+    query = [[0] * model.LANES for _ in range(model.HEADS)]
+    for head in range(model.HEADS):
+        query[head][2 * head] = one
+        query[head][2 * head + 1] = bf16(-0.75)
+    tokens = []
+    quiet = [0] * model.HEADS
+
+    # fix() of exactly -2^31 in head 3, and -2^31 reached by the sum in head 1
+    minimum = bf16(-(2.0 ** 19))
+    maximum = bf16(2.0 ** 19)
+    half = bf16(0.5)
+    tokens.append(TileToken([random_normal_bf16(rng, 1.0) for _ in range(model.LANES)], [minimum] * 8,
+                            [half, half, 0, one], quiet,
+                            [model.fp32_from_float(rng.gauss(0.0, 4.0)) for _ in range(model.HEADS)]))
+    tokens.append(TileToken([random_normal_bf16(rng, 1.0) for _ in range(model.LANES)], [minimum] * 4 + [maximum] * 4,
+                            [0, half, one, 0], quiet,
+                            [model.fp32_from_float(rng.gauss(0.0, 4.0)) for _ in range(model.HEADS)]))
+
+    # chain sums that need every normalization shift
+    pairs = cancelling_pairs(rng)
+    rng.shuffle(pairs)
+    leads = set()
+    tile = model.Tile()
+    for head in range(model.HEADS):
+        tile.load_query(head, query[head])
+    for first in range(0, len(pairs), model.HEADS):
+        group = pairs[first:first + model.HEADS]
+        while len(group) < model.HEADS:
+            group.append(pairs[rng.randrange(len(pairs))])
+        key = [0] * model.LANES
+        for head, (local, _) in enumerate(group):
+            key[2 * head] = local
+            key[2 * head + 1] = rng.choice((BF16_ZERO, BF16_NEGATIVE_ZERO, 0x0005))
+        west = [partial for _, partial in group]
+        for head in range(model.HEADS):
+            local = model.product_sum(query[head], key)
+            assert local == key[2 * head] << 16
+            leads.add(chain_lead(west[head], local))
+        value = [random_normal_bf16(rng, 2.0) for _ in range(model.LANES)]
+        tokens.append(TileToken(key, value, [softmax_like_probability(rng), 0, 0, 0],
+                                [rng.choice((0, 0, 1, 3)), rng.randint(0, 2), rng.randint(0, 2), 0], west))
+    assert set(range(2, 28)) <= leads and None in leads, sorted(lead for lead in leads if lead is not None)
+
+    # reload the query heads between a key select and its start, so that heads 0 and 1
+    # each add three channels and head 2 all eight
+    reloads = []
+    deep = [[one] * 3 + [0] * 5, [0] * 5 + [one] * 3, [one] * 8,
+            [random_normal_bf16(rng, 1.0) for _ in range(model.LANES)]]
+    first_deep = len(tokens)
+    for head in (2, 0, 1):
+        reloads.append(QueryReload(first_deep, head, deep[head]))
+    reloads.append(QueryReload(first_deep + 1, 3, deep[3]))
+
+    # cancel two products exactly and leave a third 0 to 49 binades below them
+    def deep_pair(lead):
+        magnitude = rng.randint(110, 160)
+        large = (magnitude << 7) | rng.getrandbits(7)
+        small = (rng.getrandbits(1) << 15) | ((magnitude - lead) << 7) | rng.getrandbits(7)
+        return [large, large ^ 0x8000, small]
+
+    for lead in range(0, 50, 2):
+        key = (deep_pair(lead) + [random_normal_bf16(rng, 1.0) for _ in range(2)] + deep_pair(lead + 1))
+        tokens.append(TileToken(key, [random_normal_bf16(rng, 2.0) for _ in range(model.LANES)],
+                                [softmax_like_probability(rng), 0, 0, 0],
+                                [rng.choice((0, 0, 1, 3)), rng.randint(0, 2), rng.randint(0, 2), 0],
+                                [model.fp32_from_float(rng.gauss(0.0, 4.0)) for _ in range(model.HEADS)]))
+
+    # carry the sums of equal products above the largest one
+    for element in (bf16(1.0), bf16(1.9921875), bf16(-1.5)):
+        tokens.append(TileToken([element] * 8, [random_normal_bf16(rng, 2.0) for _ in range(model.LANES)],
+                                [softmax_like_probability(rng), 0, 0, 0], [0, 0, 0, 0],
+                                [model.fp32_from_float(rng.gauss(0.0, 4.0)) for _ in range(model.HEADS)]))
+
+    # reload random query heads, head 0 twice
+    fresh = [[random_normal_bf16(rng, 1.0) for _ in range(model.LANES)] for _ in range(model.HEADS)]
+    first_random = len(tokens)
+    for head in (2, 0, 1):
+        reloads.append(QueryReload(first_random, head, fresh[head]))
+    reloads.append(QueryReload(first_random + 1, 3, fresh[3]))
+    reloads.append(QueryReload(first_random + 4, 0, fresh[0]))
+
+    # fill with random operands, and saturate fix() of head 0 just past -2^31
+    while len(tokens) < first_random + 16:
+        value = [random_normal_bf16(rng, 2.0) for _ in range(model.LANES)]
+        probability = [softmax_like_probability(rng), 0, 0, 0]
+        if len(tokens) == first_random + 8:
+            value[5] = bf16(-(1.0 + 2.0 ** -7) * 2.0 ** 19)
+            probability[0] = one
+        tokens.append(TileToken([random_normal_bf16(rng, 1.0) for _ in range(model.LANES)], value, probability,
+                                [rng.choice((0, 0, 1, 2, 31)), rng.randint(0, 2), rng.randint(0, 2), 0],
+                                [model.fp32_from_float(rng.gauss(0.0, 4.0)) for _ in range(model.HEADS)]))
+    return TileCase("tile_edges", query, tokens, reloads)
+
+
 # File writing
 
 def write_lines(folder, name, lines):
@@ -485,10 +659,13 @@ def write_tile(case):
     for head in range(model.HEADS):
         tile.load_query(head, case.query[head])
 
-    # run the tokens in order
+    # run the tokens in order, reloading query heads before a token's scores
     token_lines = []
     score_lines = []
-    for token in case.tokens:
+    for index, token in enumerate(case.tokens):
+        for reload in case.reloads:
+            if reload.token == index:
+                tile.load_query(reload.head, reload.query)
         east = [tile.score(head, token.key, token.west[head]) for head in range(model.HEADS)]
         tile.accumulate(token.value, token.probability, token.shift)
         token_lines.append(f"{model.pack(token.key, 16):032x}{model.pack(token.value, 16):032x}"
@@ -511,15 +688,18 @@ def write_tile(case):
     write_lines(folder, "tokens.hex", token_lines)
     write_lines(folder, "scores.hex", score_lines)
     write_lines(folder, "drain.hex", drain_lines)
-    write_lines(folder, "sizes.hex", [f"{len(case.tokens):08x}"])
-    print(f"{case.name}: {len(case.tokens)} tokens, 32 drain words, saturated words {saturated}")
+    write_lines(folder, "reload.hex", [f"{reload.token:04x}{reload.head:x}{model.pack(reload.query, 16):032x}"
+                                       for reload in case.reloads])
+    write_lines(folder, "sizes.hex", [f"{len(case.tokens):08x}", f"{len(case.reloads):08x}"])
+    print(f"{case.name}: {len(case.tokens)} tokens, {len(case.reloads)} query reloads, 32 drain words, "
+          f"saturated words {saturated}")
 
 
 def main():
     for builder in (case_workload, case_stall, case_reset, case_bad_header, case_saturation, case_special,
                     case_random):
         write_top(builder())
-    for builder in (case_tile_basic, case_tile_special):
+    for builder in (case_tile_basic, case_tile_special, case_tile_edges):
         write_tile(builder())
     print(f"gen_vectors: wrote {CASES.relative_to(ROOT)}")
 

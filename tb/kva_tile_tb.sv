@@ -10,6 +10,9 @@ module kva_tile_tb;
 
   // bench limits
   localparam int MAX_TOKENS = 512;
+  localparam int MAX_RELOADS = 64;
+  localparam int RELOAD_GAP = 16;
+  localparam int RESET_CYCLES = 8;
   localparam int MAX_CYCLES = 8192;
   localparam int MAX_ERRORS_SHOWN = 20;
 
@@ -20,8 +23,10 @@ module kva_tile_tb;
   localparam int EXPECT_PASS = 3;
   localparam int EXPECT_DRAIN = 4;
   localparam int EXPECT_CLEARED = 5;
+  localparam int EXPECT_IGNORE = 6;
 
   typedef struct packed {
+    logic         reset;
     logic         key_select;
     logic         key_query;
     logic [1:0]   key_head;
@@ -110,6 +115,7 @@ module kva_tile_tb;
   logic [467:0] tokens [0:MAX_TOKENS-1];
   logic [127:0] scores [0:MAX_TOKENS-1];
   logic [35:0]  drain_words [0:HEADS*LANES-1];
+  logic [147:0] reloads [0:MAX_RELOADS-1];
   logic [31:0]  sizes [0:3];
 
   // schedule, one entry per cycle
@@ -124,6 +130,12 @@ module kva_tile_tb;
   string        case_name;
   int           seed;
   int           token_count;
+  int           reload_count;
+  int           replay_start;
+  int           replay_end;
+  int           abort_cycle;
+  int           abort_head;
+  int           cleared_start;
   int           last_cycle;
   int           reset_end;
   int           probe_cycle;
@@ -173,7 +185,8 @@ module kva_tile_tb;
       EXPECT_SCORE: return $sformatf("score of token %0d head %0d", expect_index[cycle], expect_head[cycle]);
       EXPECT_PASS: return $sformatf("passed drain word of head %0d channel %0d", expect_head[cycle], expect_channel[cycle]);
       EXPECT_DRAIN: return $sformatf("drain word of head %0d channel %0d", expect_head[cycle], expect_channel[cycle]);
-      EXPECT_CLEARED: return $sformatf("second drain word of head %0d channel %0d", expect_head[cycle], expect_channel[cycle]);
+      EXPECT_CLEARED: return $sformatf("cleared drain word of head %0d channel %0d (pass %0d)", expect_head[cycle],
+                                       expect_channel[cycle], expect_index[cycle]);
       default: return "no word";
     endcase
   endfunction
@@ -198,6 +211,44 @@ module kva_tile_tb;
     inputs[cycle].chain_data = data;
   endtask
 
+  // Drain one head after eight drain words passed from the west.
+  task automatic schedule_drain(input int select_cycle, input int head, input int pass, input logic cleared);
+    for (int channel = 0; channel < LANES; channel++) begin
+      logic [31:0] data;
+      logic sat;
+      next_random(data);
+      sat = (channel % 3 == head % 3);
+      west_word(select_cycle - LANES + channel, 1'b1, sat, data);
+      expect_east(select_cycle - LANES + channel + CHAIN_LATENCY, EXPECT_PASS, pass, head, channel, 1'b1, sat, data);
+    end
+    inputs[select_cycle].drain_select = 1'b1;
+    inputs[select_cycle].drain_head = head;
+    for (int channel = 0; channel < LANES; channel++) begin
+      logic [35:0] word;
+      word = drain_words[LANES*head + channel];
+      if (cleared) begin
+        expect_east(select_cycle + CHAIN_LATENCY + channel, EXPECT_CLEARED, pass, head, channel, 1'b1, 1'b0, 32'h0);
+      end else begin
+        expect_east(select_cycle + CHAIN_LATENCY + channel, EXPECT_DRAIN, pass, head, channel, 1'b1, word[32],
+                    word[31:0]);
+      end
+    end
+  endtask
+
+  // Place a value slice somewhere in the value window of a frame.
+  task automatic value_slice(input int frame_start, input int token);
+    logic [467:0] row;
+    logic [31:0] draw;
+    int cycle;
+    row = tokens[token];
+    next_random(draw);
+    cycle = frame_start + (draw % 4);
+    inputs[cycle].value_select = 1'b1;
+    inputs[cycle].value_data = row[339:212];
+    inputs[cycle].value_prob = row[211:148];
+    inputs[cycle].value_shift = row[147:128];
+  endtask
+
   // Build the whole pin schedule before the run.
   task automatic build_schedule();
     int cycle;
@@ -205,13 +256,15 @@ module kva_tile_tb;
     int frame_count;
     int frame_start;
     int lag;
-    int token;
     int drain_start;
+    int loads;
+    int order [HEADS];
+    int flags [HEADS];
     logic [467:0] row;
     logic [127:0] wide;
     logic [31:0] draw;
 
-    // fill idle pins with noise
+    // fill idle pins with noise, including the tags of empty west words
     for (cycle = 0; cycle < MAX_CYCLES; cycle++) begin
       inputs[cycle] = '0;
       random_wide(wide);
@@ -223,9 +276,12 @@ module kva_tile_tb;
       inputs[cycle].value_shift = wide[83:64];
       inputs[cycle].key_head = wide[85:84];
       inputs[cycle].drain_head = wide[87:86];
+      inputs[cycle].chain_drain = wide[88];
+      inputs[cycle].chain_sat = wide[89];
       inputs[cycle].chain_data = wide[127:96];
+      inputs[cycle].reset = (cycle < reset_end);
       expected[cycle] = '0;
-      expect_kind[cycle] = EXPECT_NONE;
+      expect_kind[cycle] = (cycle < 4) ? EXPECT_IGNORE : EXPECT_NONE;
       expect_index[cycle] = 0;
       expect_head[cycle] = 0;
       expect_channel[cycle] = 0;
@@ -253,15 +309,33 @@ module kva_tile_tb;
     $display("tile: %0d frames, value waves %0d frames behind key waves", frame_count, lag);
     frame_start = probe_cycle + 24;
     for (frame = 0; frame < frame_count; frame++) begin
+
+      // count the query reloads that go before this key half
+      loads = 0;
+      for (int index = 0; index < reload_count; index++) begin
+        if (frame < token_count && reloads[index][147:132] == frame) begin
+          loads = loads + 1;
+        end
+      end
+      if (loads > 3) begin
+        report_error($sformatf("token %0d has %0d query reloads, the key window holds 3 after its key select", frame,
+                               loads));
+      end
+
+      // Wait for the previous query-key half to leave the east pin, because a query
+      // load is allowed only while no query-key half is in progress.
+      if (loads > 0) begin
+        frame_start = frame_start + RELOAD_GAP;
+      end
       inputs[frame_start].start = 1'b1;
       inputs[frame_start].start_qk = (frame < token_count);
       inputs[frame_start].start_pv = (frame >= lag);
 
-      // key slice somewhere in the key window
+      // key slice somewhere in the key window, first in the window before reloads
       if (frame < token_count) begin
         row = tokens[frame];
         next_random(draw);
-        cycle = frame_start - 4 + (draw % 4);
+        cycle = (loads > 0) ? frame_start - 4 : frame_start - 4 + (draw % 4);
         inputs[cycle].key_select = 1'b1;
         inputs[cycle].key_query = 1'b0;
         inputs[cycle].key_data = row[467:340];
@@ -274,16 +348,21 @@ module kva_tile_tb;
         end
       end
 
+      // reload query heads between the key select and the start
+      cycle = frame_start - 3;
+      for (int index = 0; index < reload_count; index++) begin
+        if (frame < token_count && reloads[index][147:132] == frame) begin
+          inputs[cycle].key_select = 1'b1;
+          inputs[cycle].key_query = 1'b1;
+          inputs[cycle].key_head = reloads[index][129:128];
+          inputs[cycle].key_data = reloads[index][127:0];
+          cycle = cycle + 1;
+        end
+      end
+
       // value slice somewhere in the value window
       if (frame >= lag) begin
-        token = frame - lag;
-        row = tokens[token];
-        next_random(draw);
-        cycle = frame_start + (draw % 4);
-        inputs[cycle].value_select = 1'b1;
-        inputs[cycle].value_data = row[339:212];
-        inputs[cycle].value_prob = row[211:148];
-        inputs[cycle].value_shift = row[147:128];
+        value_slice(frame_start, frame - lag);
       end
 
       // leave an occasional gap between frames
@@ -294,33 +373,76 @@ module kva_tile_tb;
       end
     end
 
-    // drain every head twice, each after eight words passed from the west
+    // drain every head twice
     drain_start = frame_start + 40;
     for (int pass = 0; pass < 2; pass++) begin
       for (int head = 0; head < HEADS; head++) begin
-        for (int channel = 0; channel < LANES; channel++) begin
-          logic [31:0] data;
-          logic sat;
-          next_random(data);
-          sat = (channel % 3 == head % 3);
-          west_word(drain_start - LANES + channel, 1'b1, sat, data);
-          expect_east(drain_start - LANES + channel + CHAIN_LATENCY, EXPECT_PASS, pass, head, channel, 1'b1, sat, data);
-        end
-        inputs[drain_start].drain_select = 1'b1;
-        inputs[drain_start].drain_head = head;
-        for (int channel = 0; channel < LANES; channel++) begin
-          logic [35:0] word;
-          word = drain_words[LANES*head + channel];
-          if (pass == 0) begin
-            expect_east(drain_start + CHAIN_LATENCY + channel, EXPECT_DRAIN, pass, head, channel, 1'b1, word[32],
-                        word[31:0]);
-          end else begin
-            expect_east(drain_start + CHAIN_LATENCY + channel, EXPECT_CLEARED, pass, head, channel, 1'b1, 1'b0, 32'h0);
-          end
-        end
+        schedule_drain(drain_start, head, pass, pass == 1);
         drain_start = drain_start + 2 * LANES;
       end
       drain_start = drain_start + 24;
+    end
+
+    // replay every value wave in frames without a query-key half
+    replay_start = drain_start;
+    frame_start = replay_start;
+    for (int token = 0; token < token_count; token++) begin
+      inputs[frame_start].start = 1'b1;
+      inputs[frame_start].start_qk = 1'b0;
+      inputs[frame_start].start_pv = 1'b1;
+      value_slice(frame_start, token);
+      frame_start = frame_start + FRAME_CYCLES;
+    end
+    replay_end = frame_start;
+
+    // order heads by saturated words, fewest first
+    for (int head = 0; head < HEADS; head++) begin
+      order[head] = head;
+      flags[head] = 0;
+      for (int channel = 0; channel < LANES; channel++) begin
+        flags[head] = flags[head] + int'(drain_words[LANES*head + channel][32]);
+      end
+    end
+    for (int first = 0; first < HEADS; first++) begin
+      for (int second = first + 1; second < HEADS; second++) begin
+        if (flags[order[second]] < flags[order[first]]) begin
+          int held;
+          held = order[first];
+          order[first] = order[second];
+          order[second] = held;
+        end
+      end
+    end
+
+    // drain two heads, then reset in the middle of the third head's drain
+    drain_start = replay_end + 24;
+    for (int rank = 0; rank < 3; rank++) begin
+      schedule_drain(drain_start, order[rank], 2, 1'b0);
+      if (rank < 2) begin
+        drain_start = drain_start + 2 * LANES;
+      end
+    end
+    abort_head = order[2];
+    abort_cycle = drain_start + 7;
+    for (cycle = abort_cycle; cycle < abort_cycle + RESET_CYCLES; cycle++) begin
+      inputs[cycle].reset = 1'b1;
+    end
+
+    // Skip the first cycle of the internal reset, in which the east register still
+    // shows the word it took before. The rest of the drain must not appear.
+    expect_kind[abort_cycle + 1] = EXPECT_IGNORE;
+    expected[abort_cycle + 1] = '0;
+    for (cycle = abort_cycle + 2; cycle < drain_start + CHAIN_LATENCY + LANES; cycle++) begin
+      expected[cycle] = '0;
+      expect_kind[cycle] = EXPECT_NONE;
+    end
+
+    // drain every head after the reset and find them cleared
+    cleared_start = abort_cycle + RESET_CYCLES + 16;
+    drain_start = cleared_start;
+    for (int head = 0; head < HEADS; head++) begin
+      schedule_drain(drain_start, head, 3, 1'b1);
+      drain_start = drain_start + 2 * LANES;
     end
     last_cycle = drain_start + 24;
   endtask
@@ -329,6 +451,7 @@ module kva_tile_tb;
   task automatic drive(input int cycle);
     tile_inputs_t pins;
     pins = inputs[cycle];
+    rst_n = !pins.reset;
     spine_key_select = pins.key_select;
     spine_key_query = pins.key_query;
     spine_key_head = pins.key_head;
@@ -353,10 +476,14 @@ module kva_tile_tb;
     east_word_t want;
     string where;
     want = expected[cycle];
+    if (expect_kind[cycle] == EXPECT_IGNORE) begin
+      return;
+    end
     if (!want.valid) begin
       if (chain_out_valid) begin
-        report_error($sformatf("cycle %0d: east valid with no word expected (data %08h drain %0d sat %0d)",
-                               cycle, chain_out_data, chain_out_drain, chain_out_sat));
+        report_error($sformatf("cycle %0d: east valid with no word expected%s (data %08h drain %0d sat %0d)",
+                               cycle, (inputs[cycle].reset ? " during reset" : ""), chain_out_data, chain_out_drain,
+                               chain_out_sat));
       end
     end else if (!chain_out_valid || chain_out_drain !== want.drain || chain_out_sat !== want.sat ||
                  chain_out_data !== want.data) begin
@@ -403,10 +530,10 @@ module kva_tile_tb;
     drain_errors = 0;
     cleared_errors = 0;
     latency = -1;
-    rst_n = 1'b0;
     scan_en = 1'b0;
     scan_in = 3'b000;
     inputs[0] = '0;
+    inputs[0].reset = 1'b1;
     drive(0);
 
     // read the case
@@ -423,9 +550,20 @@ module kva_tile_tb;
     $readmemh({folder, "tokens.hex"}, tokens);
     $readmemh({folder, "scores.hex"}, scores);
     $readmemh({folder, "drain.hex"}, drain_words);
+    sizes[1] = 0;
     $readmemh({folder, "sizes.hex"}, sizes);
     token_count = sizes[0];
-    $display("tile: case %s, %0d tokens, seed %0d, period %0.3f ns", case_name, token_count, seed, period_ns);
+    reload_count = sizes[1];
+    if (reload_count > MAX_RELOADS) begin
+      $display("tile: ERROR case %s has %0d query reloads (%0d allowed)", case_name, reload_count, MAX_RELOADS);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (reload_count > 0) begin
+      $readmemh({folder, "reload.hex"}, reloads);
+    end
+    $display("tile: case %s, %0d tokens, %0d query reloads, seed %0d, period %0.3f ns", case_name, token_count,
+             reload_count, seed, period_ns);
     if (token_count < 1 || token_count > MAX_TOKENS) begin
       $display("tile: ERROR case %s has %0d tokens (1 to %0d allowed)", case_name, token_count, MAX_TOKENS);
       $display("BENCH FAIL");
@@ -443,19 +581,8 @@ module kva_tile_tb;
     // step through the schedule, driving and checking in the low phase
     for (int cycle = 0; cycle < last_cycle; cycle++) begin
       @(negedge clk);
-      if (cycle == reset_end) begin
-        rst_n = 1'b1;
-      end
       drive(cycle);
-
-      // hold the east pin idle while the tile is in reset
-      if (cycle >= 4 && cycle < reset_end) begin
-        if (chain_out_valid) begin
-          report_error($sformatf("cycle %0d: east valid during reset", cycle));
-        end
-      end else if (cycle >= reset_end) begin
-        check_east(cycle);
-      end
+      check_east(cycle);
 
       // measure the chain on the first probe word
       if (latency < 0 && cycle >= probe_cycle && chain_out_valid && chain_out_drain &&
@@ -483,12 +610,23 @@ module kva_tile_tb;
         $display("tile: scores of %0d tokens checked at cycle %0d, %0d wrong words", expect_index[cycle] + 1, cycle,
                  score_errors);
       end
-      if (expect_kind[cycle] == EXPECT_DRAIN && expect_head[cycle] == HEADS - 1 && expect_channel[cycle] == LANES - 1) begin
+      if (expect_kind[cycle] == EXPECT_DRAIN && expect_index[cycle] == 0 && expect_head[cycle] == HEADS - 1 &&
+          expect_channel[cycle] == LANES - 1) begin
         $display("tile: first drain checked at cycle %0d, %0d wrong words", cycle, drain_errors);
       end
-      if (expect_kind[cycle] == EXPECT_CLEARED && expect_head[cycle] == HEADS - 1 &&
+      if (expect_kind[cycle] == EXPECT_CLEARED && expect_index[cycle] == 1 && expect_head[cycle] == HEADS - 1 &&
           expect_channel[cycle] == LANES - 1) begin
         $display("tile: second drain checked at cycle %0d, %0d words not cleared", cycle, cleared_errors);
+      end
+      if (cycle == replay_start) begin
+        $display("tile: replaying %0d value waves without query-key halves", token_count);
+      end
+      if (cycle == abort_cycle) begin
+        $display("tile: reset at cycle %0d in the drain of head %0d, after two replayed heads (%0d wrong words)", cycle,
+                 abort_head, drain_errors);
+      end
+      if (cycle == cleared_start + 3 * 2 * LANES + CHAIN_LATENCY + LANES) begin
+        $display("tile: drain after reset checked at cycle %0d, %0d words not cleared", cycle, cleared_errors);
       end
     end
 
