@@ -18,12 +18,9 @@ module kva_egress (
 );
 
   // Buffer of two heads
-  // Each head takes eight beat slots of sixteen words. Row 0 fills slots 0-3
-  // and row 1 slots 4-7 at the same time, and row 1 waits for row 0 to leave.
-  // Two heads let the drain of one head overlap the output of the previous one.
-  logic [15:0] buffer_word [2][8][16];
-
-  // Write pointers
+  // Each head takes eight beat slots of sixteen words. Row 0 fills slots 0-3 and
+  // row 1 slots 4-7 at the same time, and row 1 waits for row 0 to leave. Words
+  // shift into the slot being filled, so only whole slots are selected.
   logic       write_head;
   logic [5:0] write_index;
 
@@ -39,11 +36,18 @@ module kva_egress (
     end
   end
 
-  // Store both rows
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      buffer_word[write_head][{1'b0, write_index[5:4]}][write_index[3:0]] <= word_row0;
-      buffer_word[write_head][{1'b1, write_index[5:4]}][write_index[3:0]] <= word_row1;
+  // Shift both rows into their slots, channel 0 ending at the bottom
+  logic [15:0][255:0] slot_data;
+
+  for (genvar slot = 0; slot < 16; slot++) begin : g_slot
+    localparam logic SLOT_HEAD = slot[3];
+    localparam logic SLOT_ROW = slot[2];
+    localparam logic [1:0] SLOT_BEAT = slot[1:0];
+
+    always_ff @(posedge clk) begin
+      if (word_valid && (write_head == SLOT_HEAD) && (write_index[5:4] == SLOT_BEAT)) begin
+        slot_data[slot] <= {SLOT_ROW ? word_row1 : word_row0, slot_data[slot][255:16]};
+      end
     end
   end
 
@@ -140,11 +144,7 @@ module kva_egress (
   // Output register
   logic [255:0] beat_data;
 
-  always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      beat_data[16 * lane +: 16] = buffer_word[read_head][read_beat[2:0]][lane];
-    end
-  end
+  assign beat_data = slot_data[{read_head, read_beat[2:0]}];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

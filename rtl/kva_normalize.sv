@@ -84,13 +84,14 @@ module kva_normalize (
     end
   end
 
+  // Let the datapath stages load every cycle
+  // The entry registers hold between drain words, so the later stages settle and
+  // need no enables.
   always_ff @(posedge clk) begin
-    if (entry_valid) begin
-      magnitude_divisor <= denominator[entry_head];
-      for (int row = 0; row < ROWS; row++) begin
-        magnitude_sign[row] <= entry_word[row][31];
-        magnitude_word[row] <= entry_word[row][31] ? 32'(-entry_word[row]) : entry_word[row];
-      end
+    magnitude_divisor <= denominator[entry_head];
+    for (int row = 0; row < ROWS; row++) begin
+      magnitude_sign[row] <= entry_word[row][31];
+      magnitude_word[row] <= entry_word[row][31] ? 32'(-entry_word[row]) : entry_word[row];
     end
   end
 
@@ -133,14 +134,12 @@ module kva_normalize (
   end
 
   always_ff @(posedge clk) begin
-    if (magnitude_valid) begin
-      operand_divisor <= magnitude_divisor << divisor_zeros;
-      for (int row = 0; row < ROWS; row++) begin
-        operand_remainder[row] <= {1'b0, magnitude_word[row] << word_zeros[row]};
-        operand_exponent[row] <= 8'd127 + {3'd0, divisor_zeros} - {3'd0, word_zeros[row]};
-        operand_sign[row] <= magnitude_sign[row];
-        operand_zero[row] <= (magnitude_word[row] == 32'd0) || (magnitude_divisor == 32'd0);
-      end
+    operand_divisor <= magnitude_divisor << divisor_zeros;
+    for (int row = 0; row < ROWS; row++) begin
+      operand_remainder[row] <= {1'b0, magnitude_word[row] << word_zeros[row]};
+      operand_exponent[row] <= 8'd127 + {3'd0, divisor_zeros} - {3'd0, word_zeros[row]};
+      operand_sign[row] <= magnitude_sign[row];
+      operand_zero[row] <= (magnitude_word[row] == 32'd0) || (magnitude_divisor == 32'd0);
     end
   end
 
@@ -172,6 +171,12 @@ module kva_normalize (
     logic [32:0] final_remainder [ROWS];
     logic        first_bit [ROWS];
     logic        second_bit [ROWS];
+    logic [2*stage+1:0] quotient_bits [ROWS];
+
+    // Keep only the quotient bits found so far
+    for (genvar row = 0; row < ROWS; row++) begin : g_quotient
+      assign divide_quotient[stage + 1][row] = QUOTIENT_BITS'(quotient_bits[row]);
+    end
 
     // Subtract the divisor where it fits, then double the remainder
     // The borrow of the subtraction decides the quotient bit.
@@ -195,15 +200,13 @@ module kva_normalize (
     end
 
     always_ff @(posedge clk) begin
-      if (divide_valid[stage]) begin
-        divide_divisor[stage + 1] <= divide_divisor[stage];
-        for (int row = 0; row < ROWS; row++) begin
-          divide_remainder[stage + 1][row] <= final_remainder[row];
-          divide_quotient[stage + 1][row] <= {divide_quotient[stage][row][QUOTIENT_BITS-3:0], first_bit[row], second_bit[row]};
-          divide_exponent[stage + 1][row] <= divide_exponent[stage][row];
-          divide_sign[stage + 1][row] <= divide_sign[stage][row];
-          divide_zero[stage + 1][row] <= divide_zero[stage][row];
-        end
+      divide_divisor[stage + 1] <= divide_divisor[stage];
+      for (int row = 0; row < ROWS; row++) begin
+        divide_remainder[stage + 1][row] <= final_remainder[row];
+        quotient_bits[row] <= (2 * stage + 2)'({divide_quotient[stage][row], first_bit[row], second_bit[row]});
+        divide_exponent[stage + 1][row] <= divide_exponent[stage][row];
+        divide_sign[stage + 1][row] <= divide_sign[stage][row];
+        divide_zero[stage + 1][row] <= divide_zero[stage][row];
       end
     end
 

@@ -514,26 +514,65 @@ module kva_softmax (
   end
 
   // Collect the four heads of a token
+  logic [63:0] result_prob;
+  logic [19:0] result_shift;
+
   always_ff @(posedge clk) begin
-    if (term_valid) begin
-      prob_data[16 * term_head +: 16] <= term_prob;
-      prob_shift[5 * term_head +: 5] <= term_shift;
+    for (int head = 0; head < 4; head++) begin
+      if (term_valid && (term_head == 2'(head))) begin
+        result_prob[16 * head +: 16] <= term_prob;
+        result_shift[5 * head +: 5] <= term_shift;
+      end
     end
   end
 
   // Hand over the denominators with the last token
   // The next sequence's first score can update head 0 one cycle later, so the
-  // denominators are valid only in this cycle.
+  // denominators are taken only in this cycle.
+  logic         result_prob_valid;
+  logic         result_den_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prob_valid <= 1'b0;
-      den_valid <= 1'b0;
+      result_prob_valid <= 1'b0;
+      result_den_valid <= 1'b0;
     end else begin
-      prob_valid <= term_valid && (term_head == 2'd3);
-      den_valid <= term_valid && (term_head == 2'd3) && term_last;
+      result_prob_valid <= term_valid && (term_head == 2'd3);
+      result_den_valid <= term_valid && (term_head == 2'd3) && term_last;
     end
   end
 
-  assign den_data = {denominator[3], denominator[2], denominator[1], denominator[0]};
+  // Retime the results over two stages
+  // The consumers sit at the far end of the floorplan, so the results cross it
+  // in two register stages. They carry no enable, so the denominators of the
+  // marked cycle travel with the marker.
+  logic         travel_prob_valid;
+  logic         travel_den_valid;
+  logic [63:0]  travel_prob;
+  logic [19:0]  travel_shift;
+  logic [127:0] travel_den;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      travel_prob_valid <= 1'b0;
+      travel_den_valid <= 1'b0;
+      prob_valid <= 1'b0;
+      den_valid <= 1'b0;
+    end else begin
+      travel_prob_valid <= result_prob_valid;
+      travel_den_valid <= result_den_valid;
+      prob_valid <= travel_prob_valid;
+      den_valid <= travel_den_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    travel_prob <= result_prob;
+    travel_shift <= result_shift;
+    travel_den <= {denominator[3], denominator[2], denominator[1], denominator[0]};
+    prob_data <= travel_prob;
+    prob_shift <= travel_shift;
+    den_data <= travel_den;
+  end
 
 endmodule
