@@ -250,8 +250,13 @@ module kva_ingress (
   logic [3:0] beat_index_taken;
   logic       beat_slot;
 
+  // The count field has a register of its own, which keeps the header check off the wide fan-out
+  // of the beat.
+  logic [15:0] beat_count;
+
   always_ff @(posedge clk) begin
     beat_data <= ingress_data;
+    beat_count <= ingress_data[15:0];
     beat_query_index <= query_index;
     beat_group_index <= group_index;
     beat_token_index <= token_index;
@@ -286,7 +291,7 @@ module kva_ingress (
   // comparison off the wide fan-out of the header event.
   logic header_malformed;
 
-  assign header_malformed = (beat_data[15:0] == 16'd0) || (beat_data[15:0] > token_limit);
+  assign header_malformed = (beat_count == 16'd0) || (beat_count > token_limit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -301,7 +306,7 @@ module kva_ingress (
   end
 
   always_ff @(posedge clk) begin
-    header_count <= beat_data[15:0];
+    header_count <= beat_count;
     header_slot <= beat_slot;
     message_zero <= header_malformed;
   end
@@ -315,7 +320,7 @@ module kva_ingress (
     end else begin
       if (beat_header) begin
         malformed <= header_malformed;
-        tokens_left <= beat_data[15:0];
+        tokens_left <= beat_count;
       end else if (transfer && (mode == EXPECT_PAGE) && !scale_phase && (beat_index == 4'd7) && token_real) begin
         tokens_left <= tokens_left - 16'd1;
       end

@@ -25,9 +25,10 @@ module kva_page_pair (
 
   localparam int DEPTH = 4;
 
-  // write buffer
-  logic [63:0] entry_word0 [DEPTH];
-  logic [63:0] entry_word1 [DEPTH];
+  // Buffer entries hold the complement of the beat, so that the SRAM multiplexer reads the true
+  // value from each flop's inverted output without an inverter per bit.
+  logic [63:0] entry_word0_inverted [DEPTH];
+  logic [63:0] entry_word1_inverted [DEPTH];
   logic [7:0]  entry_address [DEPTH];
   logic        entry_last [DEPTH];
   logic [1:0]  push_index;
@@ -48,8 +49,8 @@ module kva_page_pair (
   for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
     logic        entry_enable;
     logic        entry_clk;
-    logic [63:0] word0;
-    logic [63:0] word1;
+    logic [63:0] word0_inverted;
+    logic [63:0] word1_inverted;
     logic [7:0]  address;
     logic        last;
 
@@ -63,14 +64,14 @@ module kva_page_pair (
     );
 
     always_ff @(posedge entry_clk) begin
-      word0 <= write_word0;
-      word1 <= write_word1;
+      word0_inverted <= ~write_word0;
+      word1_inverted <= ~write_word1;
       address <= write_address;
       last <= write_token_last;
     end
 
-    assign entry_word0[index] = word0;
-    assign entry_word1[index] = word1;
+    assign entry_word0_inverted[index] = word0_inverted;
+    assign entry_word1_inverted[index] = word1_inverted;
     assign entry_address[index] = address;
     assign entry_last[index] = last;
   end
@@ -109,8 +110,8 @@ module kva_page_pair (
   logic [63:0] read_data1;
 
   assign write_target = bypass ? write_address : entry_address[pop_index];
-  assign write_data0 = bypass ? write_word0 : entry_word0[pop_index];
-  assign write_data1 = bypass ? write_word1 : entry_word1[pop_index];
+  assign write_data0 = bypass ? write_word0 : ~entry_word0_inverted[pop_index];
+  assign write_data1 = bypass ? write_word1 : ~entry_word1_inverted[pop_index];
 
   // Row 0 of pair j lives in SRAM j % 2 and row 1 in the other one, so both rows read in one cycle.
   assign read_address0 = {read_token, read_pair[0], read_pair[1]};
@@ -157,12 +158,13 @@ module kva_page_pair (
   assign row_word0 = row_swap ? read_data1 : read_data0;
   assign row_word1 = row_swap ? read_data0 : read_data1;
 
-  // Hold the odd position's half for the four cycles until its slot.
+  // Hold the odd position's half for the four cycles until its slot. Stages 0 and 2 hold the
+  // complement, so each stage loads the previous one from its flop's inverted output.
   always_ff @(posedge clk) begin
-    odd_delay[0] <= {row_word1[63:32], row_word0[63:32]};
-    odd_delay[1] <= odd_delay[0];
-    odd_delay[2] <= odd_delay[1];
-    odd_delay[3] <= odd_delay[2];
+    odd_delay[0] <= ~{row_word1[63:32], row_word0[63:32]};
+    odd_delay[1] <= ~odd_delay[0];
+    odd_delay[2] <= ~odd_delay[1];
+    odd_delay[3] <= ~odd_delay[2];
   end
 
   assign code_row0 = fresh ? row_word0[31:0] : odd_delay[3][31:0];

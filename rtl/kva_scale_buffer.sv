@@ -90,12 +90,13 @@ module kva_scale_buffer (
     fresh <= read;
   end
 
-  // Hold the token's scales for the four cycles until the odd position's slot.
+  // Hold the token's scales for the four cycles until the odd position's slot. Stages 0 and 2
+  // hold the complement, so each stage loads the previous one from its flop's inverted output.
   always_ff @(posedge clk) begin
-    odd_delay[0] <= read_data;
-    odd_delay[1] <= odd_delay[0];
-    odd_delay[2] <= odd_delay[1];
-    odd_delay[3] <= odd_delay[2];
+    odd_delay[0] <= ~read_data;
+    odd_delay[1] <= ~odd_delay[0];
+    odd_delay[2] <= ~odd_delay[1];
+    odd_delay[3] <= ~odd_delay[2];
   end
 
   assign scale_row0 = fresh ? read_data[31:0] : odd_delay[3][31:0];

@@ -167,10 +167,12 @@ module kva_sequencer (
     .gated_clk   (prob_clk)
   );
 
+  // Even entries hold the complement, so each entry loads the one before it from its flop's
+  // inverted output without an inverter per bit.
   always_ff @(posedge prob_clk) begin
-    wave_prob[0] <= prob_entry[0];
+    wave_prob[0] <= ~prob_entry[0];
     for (int index = 1; index < 6; index++) begin
-      wave_prob[index] <= wave_prob[index - 1];
+      wave_prob[index] <= ~wave_prob[index - 1];
     end
   end
 
@@ -225,11 +227,9 @@ module kva_sequencer (
     value_lane_position <= {pair, !phase[2]};
   end
 
-  // pass the key lane to the dequantizer
-  always_ff @(posedge clk) begin
-    lane_key_slot <= key_read_token[5];
-    lane_key_position <= key_lane_position;
-  end
+  // The dequantizer decodes the key lane a cycle ahead of the codes, so the lane leaves with the read.
+  assign lane_key_slot = key_read_token[5];
+  assign lane_key_position = key_lane_position;
 
   // Start strobes: even positions at phase 4 and odd positions at phase 0, position p taking
   // the wave chosen p / 2 frames before the one of position 0 or 1.
@@ -349,9 +349,15 @@ module kva_sequencer (
     endcase
   end
 
+  // Hold the head's probabilities inverted, so that the port is driven from the flops' inverted
+  // outputs.
+  logic [83:0] head_prob_inverted;
+
   always_ff @(posedge clk) begin
-    {head_shift, head_prob} <= wave_prob[prob_index];
+    head_prob_inverted <= prob_index[0] ? ~wave_prob[prob_index] : wave_prob[prob_index];
   end
+
+  assign {head_shift, head_prob} = ~head_prob_inverted;
 
   // queue the probabilities
   always_ff @(posedge clk) begin
