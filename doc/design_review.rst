@@ -4,9 +4,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Every finding below changed the plan, and
-the specification describes the design as fixed. The runs named ``case=...``
-are runs of the top-level testbench unless they start with ``tile_``, which
-are runs of the tile testbench.
+the specification describes the design as built. A run is named by its
+testbench arguments (``case=`` and ``test=``). Cases whose names start with
+``tile_`` run on the tile testbench and all others on the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -36,10 +36,10 @@ are runs of the tile testbench.
      - B's header waits for A's last query-key half at every position, B's
        first key wave waits until A's drain has left both chains, a head is
        cleared only after its drain, and A's denominators pass to the
-       normalizer at A's last value wave.
+       normalizer with A's last probabilities.
      - ``case=workload`` (back-to-back one-page sequences) and
-       ``case=egress_stall`` (``egress_ready`` low for several thousand
-       cycles across a switch).
+       ``case=stall test=egress_stall`` (``egress_ready`` low for several
+       thousand cycles across a switch).
    * - DR-3
      - A count of 33 reported 1,839 against 950 without any stall, and a
        350-cycle stall at every switch was outside the figure and unbounded.
@@ -70,8 +70,9 @@ are runs of the tile testbench.
      - ``ingress_first`` marks the header, beats before it are dropped and
        counted in ``DROPPED``, and a core reset truncates the message in
        flight.
-     - ``case=reset_core`` and ``case=reset_axi``: each reset alone in
-       mid-traffic and a transfer offered in the first cycle after it ends.
+     - ``case=reset`` with ``test=core_reset`` and ``test=axi_reset``: each
+       reset alone in mid-traffic and a transfer offered in the first cycle
+       after it ends.
    * - DR-7
      - A saturated accumulator is turned into an ordinary value by a later
        shift, and the tile has no pin to report it.
@@ -83,8 +84,10 @@ are runs of the tile testbench.
      - A chain through eight tiles holds about 7,700 flops against the
        2,000-flop limit.
      - minor
-     - Two chains per tile with their own top-level scan ports, 42 chains in
-       all.
+     - Chains of their own in every tile, with their own top-level scan
+       ports. The plan's two chains per tile rested on about 1,900 flops a
+       tile. The tile holds 4,467, so it has three chains of 1,489, and the
+       top has 64 scan ports in all.
      - The scan shift simulation through every chain and the chain-length
        check of the floorplan and scan script.
    * - DR-9
@@ -93,10 +96,10 @@ are runs of the tile testbench.
        the asserting edge.
      - minor
      - The top stays in reset until the reset pipeline has reached every
-       tile, and the ready and valid outputs are ANDed with the synchronizer
-       output.
-     - ``case=reset_core`` (one-cycle pulse in mid-traffic, with a beat
-       offered on the asserting edge).
+       tile, and the stream ready and valid outputs are ANDed with
+       synchronizers of their own beside their ports.
+     - ``case=reset test=reset_pulse`` (one-cycle pulse in mid-traffic, with
+       a beat offered on the asserting edge).
    * - DR-10
      - Tiles with clock pins 100 ps apart give a chain path of about 70 ps at
        FF against about 103 ps needed, and the channels hold no buffers.
@@ -110,9 +113,9 @@ are runs of the tile testbench.
        bank cannot serve both.
      - minor
      - Each slice is dequantized with its own page's key-scale bank.
-     - ``case=egress_stall`` (both page slots fill before the egress is
-       released) and the long sequence in ``case=workload``.
+     - ``case=stall test=egress_stall`` (both page slots fill before the
+       egress is released) and the long sequence in ``case=workload``.
 
-The figure ``chain_latency_cycles`` of ``case=tile_basic`` and
-``case=tile_special`` must be 5 in every run, on RTL and netlists, because the
-top pairs value slices with probabilities by count.
+The figure ``chain_latency_cycles`` of ``case=tile_basic``,
+``case=tile_special`` and ``case=tile_edges`` must be 5 in every run, on RTL
+and netlists, because the top pairs value slices with probabilities by count.

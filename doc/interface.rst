@@ -141,7 +141,7 @@ Ports
      - Both 0 in functional operation.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 42
+     - 64
      -
      - Scan chains, one bit per chain (specification, section Scan).
 
@@ -235,8 +235,8 @@ cut off by a core reset is the only message that has fewer than 32 beats.
 Registers
 =========
 
-The registers sit on a 12-bit byte address, 32 bits each. Address bits [1:0]
-are ignored. Bits not listed read 0 and ignore writes.
+The registers sit on a 12-bit byte address, 32 bits each, at word-aligned
+offsets. Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -295,27 +295,37 @@ are ignored. Bits not listed read 0 and ignore writes.
    * - RO
      - The write is ignored and answered with OKAY.
    * - RW
-     - Each byte lane whose ``wstrb`` bit is set is written.
+     - Each byte lane whose ``wstrb`` bit is set is written (``wstrb[0]`` for
+       ``ENABLE``, ``wstrb[1:0]`` for ``TOKEN_LIMIT``).
    * - W1C
-     - A bit is cleared when its data bit is 1 and its byte lane's ``wstrb``
-       bit is set. Other bits are unchanged.
+     - With ``wstrb[0]`` set, each flag whose data bit is 1 is cleared. With
+       ``wstrb[0]`` clear the write changes nothing. Other bits are unchanged.
    * - RO, write clears
-     - Any write clears the whole register, whatever its data and strobes,
-       and is answered with OKAY.
+     - A write with any ``wstrb`` bit set clears the whole register, whatever
+       its data. A write with ``wstrb`` at 0 leaves it unchanged.
 
-Offsets 0x01C to 0xFFC are unmapped. A read there returns 0 with SLVERR, and
-a write there is ignored and answered with SLVERR. OKAY is 2'b00 and SLVERR
-is 2'b10.
+Every write to a mapped offset is answered with OKAY. An offset that is not a
+multiple of 4, and every offset from 0x01C to 0xFFF, is unmapped. A read there
+returns 0 with SLVERR, and a write there is ignored and answered with SLVERR.
+OKAY is 2'b00 and SLVERR is 2'b10.
 
 AXI behaviour
 -------------
 
+* The ready outputs are registered. ``s_axi_awready`` and ``s_axi_wready``
+  rise together for one cycle after an edge at which ``s_axi_awvalid`` and
+  ``s_axi_wvalid`` are both high, and ``s_axi_arready`` rises for one cycle
+  after an edge at which ``s_axi_arvalid`` is high. A request is therefore
+  accepted at the second edge at which it is offered, and each transfer takes
+  at least two ``axi_clk`` cycles. You must hold a request until it is taken,
+  as AXI requires.
 * The slave accepts a write only when ``s_axi_awvalid`` and ``s_axi_wvalid``
   are both high, and ``s_axi_awready`` and ``s_axi_wready`` are high together
   in that cycle, never one alone.
 * The slave holds at most one write response and one read response. It
-  accepts no write while ``s_axi_bvalid`` is high and no read while
-  ``s_axi_rvalid`` is high.
+  raises no write ready while ``s_axi_bvalid`` is high and no read ready while
+  ``s_axi_rvalid`` is high. With the response taken at once, a new request of
+  the same kind is accepted every third edge.
 * ``s_axi_bresp`` holds with ``s_axi_bvalid`` until ``s_axi_bready``, and
   ``s_axi_rdata`` and ``s_axi_rresp`` hold with ``s_axi_rvalid`` until
   ``s_axi_rready``.
@@ -328,6 +338,25 @@ dropped beat, a completed message) are counted or flagged exactly once each,
 even when two of them fall in one ``axi_clk`` cycle. ``STATUS.BUSY`` is sampled
 at the edge at which the read is accepted.
 
+Each event is counted at one ``axi_clk`` edge, its count edge. A beat dropped
+at a ``clk`` edge e, or a message whose last beat is taken at e, has the first
+``axi_clk`` edge after ``clk`` edge e + 1 as its count edge, which is e + 2 or
+e + 3. A framing error set by a beat taken at e has the same count edge, and
+a bad header taken at e counts at the first ``axi_clk`` edge after e + 2. A
+read accepted at an edge returns the value before that edge's
+events. These boundaries follow:
+
+* A write that clears ``DROPPED`` or ``MESSAGES``, accepted at ``axi_clk`` edge
+  E, clears the events counted before E. Beats dropped and messages completed
+  at ``clk`` edge E - 4 or earlier are cleared, and those from ``clk`` edge
+  E - 3 on are counted afterwards.
+* A W1C write of ``ERROR`` accepted at edge E leaves set every flag whose event
+  counts at E or later.
+* Events whose count edge comes while ``axi_rst_n`` is low or at the first two
+  ``axi_clk`` edges after it rises are lost. Beats dropped and messages
+  completed after the first ``axi_clk`` edge that follows the release are
+  counted.
+
 
 Resets at the ports
 ===================
@@ -335,15 +364,19 @@ Resets at the ports
 While a domain is in reset its ports accept nothing. ``ingress_ready`` and
 ``egress_valid`` fall as soon as ``rst_n`` falls, and the AXI ready and valid
 outputs fall as soon as ``axi_rst_n`` falls, so no transfer happens at the
-edge at which a reset is asserted.
+edge at which a reset is asserted. Each of these gates has its own
+synchronizer beside its port, which releases at the second rising edge of its
+clock. Edges below are counted from the first rising edge after the reset pin
+rises.
 
-* After ``rst_n`` rises, no ingress beat is accepted at the first six rising
-  ``clk`` edges, and ``ingress_ready`` is high by the tenth edge if
-  ``CONTROL.ENABLE`` is 1. The first beat taken must be a header, and beats
-  before it are dropped and counted.
-* After ``axi_rst_n`` rises, no request is accepted at the first two rising
-  ``axi_clk`` edges, and ``s_axi_awready``, ``s_axi_wready`` and
-  ``s_axi_arready`` are high by the fifth edge.
+* ``ingress_ready`` stays low through the eighth ``clk`` edge. If
+  ``CONTROL.ENABLE`` is 1 it rises after that edge, so a beat offered from the
+  release on is taken at the ninth edge. That beat must be a header, and beats
+  without ``ingress_first`` are dropped and counted.
+* ``egress_valid`` stays low until the first message of a header accepted
+  after the release.
+* No AXI request is accepted at the first three ``axi_clk`` edges. A request
+  offered from the release on is accepted at the fourth edge.
 * With ``scan_mode`` at 1 the reset pins act directly, without the
   synchronizers.
 

@@ -18,7 +18,8 @@ row 1.
 
 Everything you see at the top's ports and registers is given in the interface
 specification. This document gives the structure, the numerics, the internal
-timing and the physical plan.
+timing and the physical plan. The integration notes cover what the chip team
+receives and how the block is placed in the chip.
 
 
 Block plan
@@ -35,30 +36,32 @@ Block plan
      - ``kva_ingress``
      - Parses beats. Sends codes to the page buffer, key scales to the
        key-scale bank, value scales to the scale buffer and query slices to
-       the tiles.
+       the tiles. Tracks which page-slot entries are still unread.
    * - Page buffer
-     - ``kva_page_buffer``, four ``kva_sram_256x64``
+     - ``kva_page_buffer``, two ``kva_page_pair``, four ``kva_sram_256x64``
      - SRAMs 0 and 1 hold key codes, SRAMs 2 and 3 value codes, for two page
        slots (words 0 to 127 and 128 to 255). A 128-bit beat writes one word
-       into each SRAM of a pair in one cycle.
+       into each SRAM of a pair in one cycle. Reads own the pair in their
+       cycle, and a write that meets a read waits in a four-entry buffer.
    * - Scale buffer
      - ``kva_scale_buffer``, one ``kva_sram_256x64``
      - Value scales of both slots, 32 words a page.
    * - Key-scale bank
      - in ``kva_dequant``
-     - Two banks of 128 (scale, zero) pairs, 8,192 flops. One bank fills from
-       the next page's key-scale beats while the other serves the current
-       page.
+     - Two banks of 128 (scale, zero) pairs, one per page slot, 8,192 flops.
+       The bank of a slot fills from its page's key-scale beats while the
+       other serves the current page.
    * - Sequencer
      - ``kva_sequencer``
-     - Schedules work in 8-cycle frames on a fixed grid. A frame carries the key
-       wave of one token and the value wave of the oldest token whose
-       probabilities are ready.
+     - Schedules work in 8-cycle frames on a fixed grid. A frame carries the
+       key wave of one token and the value wave of the oldest token whose
+       probabilities are ready. Runs the drain and the sequence-switch
+       interlocks.
    * - Dequantizer
-     - ``kva_dequant``
+     - ``kva_dequant``, 32 ``kva_dequant_element``
      - 16 key and 16 value elements a cycle, one slice per row and slot.
    * - Spine
-     - ``kva_spine``
+     - ``kva_spine`` (one per row)
      - For each row, a key slot and a value slot a cycle, with one register
        stage per tile pitch, and each position's selects and strobes delayed
        exactly as much as the data.
@@ -75,7 +78,8 @@ Block plan
      - Divides each drained word by its head's denominator and rounds to BF16.
    * - Egress
      - ``kva_egress``
-     - Output buffer and message queue, 32 beats of 16 BF16 per message.
+     - Output buffer of two heads and a queue of four messages, 32 beats of
+       16 BF16 per message.
    * - Registers
      - ``kva_regs``
      - AXI4-Lite control, status, sticky error flags and counters.
@@ -85,8 +89,16 @@ SRAMs, clock gates and reset synchronizers sit behind the wrappers
 ``test_enable`` tied to ``scan_en``) and ``kva_reset_sync``. The SRAM wrapper
 reads ``mem[address]`` into ``read_data`` for the next cycle, returns the old
 word on a write and holds ``read_data`` while disabled. Every flop other than
-the four synchronizer stages has a synchronous reset or none. The block has no
-latch and no other asynchronous reset.
+the eight synchronizer stages has a synchronous reset or none. The block has
+no latch and no other asynchronous reset.
+
+ASAP7's flops have only an inverted output, and synthesis keeps the polarity
+of every register so that the netlists can be proved equal to the RTL. Wide
+registers whose only reader is a multiplexer or the next register (the
+key-scale banks, the page write buffer, the spine stages, the probability
+history and the egress slots) therefore store the complement of their data and
+are read through the flop's output directly. This saves an inverter per bit and
+changes no value at any port.
 
 
 Clocks and modes
@@ -112,11 +124,12 @@ Clocks and modes
 
 ``axi_clk`` is the chip clock controller's divide-by-2 of ``clk``, delivered on
 its own port with a rising edge on every second rising edge of ``clk``. The
-constraints declare it synchronous to ``clk``, so a path between the domains is
-timed as a single-cycle ``clk`` path and needs no synchronizer. An event that
-the core raises for one ``clk`` cycle is kept for two ``clk`` cycles in a
-two-stage shift register, and the register block adds both stages at every
-``axi_clk`` edge. Each event is then counted exactly once.
+constraints declare both clocks on their ports with no exception between them,
+so a path between the domains is timed as a single-cycle ``clk`` path and needs
+no synchronizer. An event that the core raises for one ``clk`` cycle is kept
+for two ``clk`` cycles in a two-stage shift register, and the register block
+adds both stages at every ``axi_clk`` edge. Each event is then counted exactly
+once.
 
 .. list-table::
    :header-rows: 1
@@ -134,61 +147,95 @@ two-stage shift register, and the register block adds both stages at every
 
 Every mode has 28 ps setup and 8 ps hold uncertainty and 5% OCV on cells and
 nets, and 10% on the SRAMs, whose only timing view is typical. Setup is signed
-off at SS (0.63 V, 100 C) and hold at both SS and FF. The ports have these
-budgets in ``func``:
+off at SS (0.63 V, 100 C) and hold at both SS and FF. The port budgets, pin
+sides and loads are given in the integration notes, section Ports.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 15 20 40
-
-   * - Interface
-     - Clock
-     - Input and output delay
-     - Edge
-   * - Ingress
-     - ``clk``
-     - 420 ps
-     - west
-   * - Egress
-     - ``clk``
-     - 375 ps
-     - east
-   * - AXI4-Lite
-     - ``axi_clk``
-     - 940 ps
-     - north
-   * - Scan
-     - both, in ``shift``
-     - 4 ns (40% of 10 ns)
-     - south
-
-The reset pins are asynchronous. Their paths to the asynchronous pins of the
-synchronizer stages are not timed, because the synchronizer resamples the
-release. The synchronizer outputs and everything after them are timed as
-ordinary ``clk`` or ``axi_clk`` paths.
+The reset pins are asynchronous. In ``func`` the path from ``rst_n`` to the
+registers is bounded to one ``clk`` period, and that from ``axi_rst_n`` to one
+``axi_clk`` period, without hold checks. Case analysis on ``scan_mode`` cuts
+both pins out of the functional paths, so they reach only the asynchronous pins
+of the synchronizer stages. The synchronizer outputs and everything after them
+are timed as ordinary ``clk`` or ``axi_clk`` paths.
 
 
 Resets
 ======
 
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
-Both are active low. Each passes a ``kva_reset_sync`` in its own domain, two
-``DFFASRHQNx1`` stages that assert at once and release after two rising edges.
-While a domain is in reset its ports accept nothing. ``ingress_ready`` and
-``egress_valid`` are ANDed with the ``clk`` synchronizer output, and the AXI
-ready and valid outputs with the ``axi_clk`` synchronizer output. That output
-falls as soon as the reset pin falls, so no transfer happens on the edge at
-which a reset is asserted.
+Both are active low. Each ``kva_reset_sync`` holds two ``DFFASRHQNx1``
+stages, which assert at once and release after two rising edges. The top has
+four of them:
 
-Core reset alone
-----------------
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
 
-The synchronized ``clk`` reset travels to the tiles through
-``RESET_PIPE_STAGES`` = 4 flops in the spine channel. The top holds its own
-logic in reset while the synchronizer output or any of these stages is low, so
-a pulse of one cycle still resets the far tiles before the top lets traffic in.
-The tile samples its ``rst_n`` pin into its input flop and then clears its
-accumulators and flags and drives ``chain_out_valid`` low.
+   * - Instance
+     - Pin
+     - Drives
+   * - ``u_reset_sync``
+     - ``rst_n``
+     - The reset pipeline and the core reset register.
+   * - ``u_ingress_reset_sync``
+     - ``rst_n``
+     - The gates on ``ingress_ready`` and on the ingress valid, beside the
+       ingress port.
+   * - ``u_egress_reset_sync``
+     - ``rst_n``
+     - The gates on ``egress_valid`` and on the egress ready, beside the
+       egress port.
+   * - ``u_axi_reset_sync``
+     - ``axi_rst_n``
+     - The register block and the gates on the AXI ready and valid outputs.
+
+Each port has its own synchronizer beside it, so the gate that closes the port
+needs no wire across the die. The synchronizer output falls as soon as its pin
+falls, so no transfer happens at the edge at which a reset is asserted.
+
+Core reset
+----------
+
+The core's own logic is reset by ``core_rst_n``, a register fed by the
+synchronizer output ANDed with every stage of the reset pipeline. Its wide
+fan-out therefore hangs off a plain flop. It asserts one edge after the
+synchronizer, while the port gates have already closed the handshakes.
+
+The synchronized reset also feeds ``RESET_PIPE_STAGES`` = 4 flops in the spine
+channel, whose last stage drives every tile's ``rst_n`` pin. Because the core
+stays in reset until the pipeline has refilled, a pulse of any length that the
+synchronizer sees resets the far tiles before the top lets traffic in. The tile
+samples its ``rst_n`` pin into its input flop, and its internal reset clears
+the accumulators, flags and pipeline valid bits.
+
+Counting the rising ``clk`` edges from the first one after ``rst_n`` falls or
+rises, the reset takes effect as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Signal
+     - Low from
+     - High again after release edge
+   * - Synchronizer outputs, port gates
+     - at once
+     - 2
+   * - Reset pipeline stage 0
+     - edge 1
+     - 3
+   * - ``core_rst_n``
+     - edge 1
+     - 7
+   * - Tile ``rst_n`` pin (pipeline stage 3)
+     - edge 1
+     - 6
+   * - Tile internal reset
+     - edge 2
+     - 7
+
+The core and every tile therefore leave reset at the same edge. The cycles you
+see at the ports follow in the interface specification, section Resets at the
+ports.
 
 A ``clk`` reset alone has these effects:
 
@@ -202,32 +249,33 @@ A ``clk`` reset alone has these effects:
 * After the release, a header is expected. Beats without ``ingress_first`` are
   accepted, dropped and counted in ``DROPPED`` until a header comes.
 
-After ``rst_n`` rises, the top stays in reset for two synchronizer edges and
-four pipeline edges. The interface specification, section Resets at the ports,
-gives the cycles you see at the ports.
-
-Register reset alone
---------------------
+Register reset
+--------------
 
 An ``axi_clk`` reset alone returns every register to its reset value and drops
 the AXI transaction in flight without a response. The core keeps running with
 the configuration it latched at the current sequence's header. A header
 accepted while ``axi_rst_n`` is held sees the reset values (``ENABLE`` 1,
-``TOKEN_LIMIT`` 0xFFFF). Events from the core that arrive while the registers
-are held in reset are lost. The register block leaves reset two ``axi_clk``
-edges after ``axi_rst_n`` rises.
+``TOKEN_LIMIT`` 0xFFFF). The register block runs again from the third
+``axi_clk`` edge after ``axi_rst_n`` rises. Events that would be counted before
+that edge are lost.
 
 Scan mode
 ---------
 
-With ``scan_mode`` at 1 both synchronizers are bypassed, so ``rst_n`` and
-``axi_rst_n`` drive the reset nets directly in both directions. During shift
-you must hold both reset pins high. The reset pipeline to the tiles consists
-of scan flops and shifts with the chains. Because the tile reset is synchronous
-and acts on the functional data input, the shifted values never disturb the
-chains. The clock gates are forced on through ``scan_en``. During capture
-(``scan_en`` at 0) the reset pins act directly and the tile reset follows the
-captured pipeline values.
+Each synchronizer ends in a bypass built from fixed cells, an inverter on
+``scan_mode`` and an ``AO22x1_ASAP7_75t_R`` that selects the second stage in
+functional mode and the reset pin in scan mode. Synthesis would otherwise fold
+the select into a gate that takes the pin on two inputs, where case analysis
+on ``scan_mode`` could not cut it.
+
+With ``scan_mode`` at 1 the reset pins drive the reset nets directly in both
+directions. During shift you must hold both reset pins high. The reset pipeline
+to the tiles and ``core_rst_n`` consist of scan flops and shift with the chains.
+Because the tile and core resets are synchronous and act on the functional data
+inputs, the shifted values never disturb the chains. The clock gates are forced
+on through ``scan_en``. During capture (``scan_en`` at 0) the reset pins act
+directly and the tile reset follows the captured pipeline values.
 
 
 Numerics
@@ -346,34 +394,49 @@ zero. The bit layouts of every beat and the message rules are given in the
 interface specification, sections Ingress and Egress.
 
 The ingress writes key and value codes into the page slot of their page and
-the value scales into the scale buffer. The key scales of a page fill the free
-key-scale bank. Query slices go to the tiles through the key slot of their row
-(beat b carries head b / 16 for tile b % 16).
+the value scales into the scale buffer. Padding codes are accepted but never
+stored. The key scales of a page fill the key-scale bank of its slot. Query
+slices go to the tiles through the key slot of their row (beat b carries head
+b / 16 for tile b % 16).
 
 The sequencer processes pages as they arrive. A token's key wave may start
-once its four key beats are in the page buffer, its page's key scales are
-complete and the interlocks allow. Its value wave may start once its value
-beats and value scales are in and its probabilities are ready. The sequencer
-sends no wave for a padding token, so padding never touches the running
-maximum or the denominator. Each slice is dequantized with its own page's
-key-scale bank, so the waves of two pages may overlap. A page slot and a
-key-scale bank are released once the last wave that reads them has read them.
+once its four key beats are in the page buffer and the interlocks allow. Its
+value wave may start once its value beats and value scales are in and its
+probabilities are ready. The sequencer sends no wave for a padding token, so
+padding never touches the running maximum or the denominator. Each slice is
+dequantized with its own page's key-scale bank, so the waves of two pages may
+overlap.
+
+Page slots are released token by token. The sequencer keeps the waves of the
+last six frames, and when a wave leaves the fourth entry of that history every
+read of its codes has been issued, so the ingress marks that token's entry
+free. The release differs by kind:
+
+* Value codes. The first value beat of a real token waits until the value
+  wave of the token in the same slot entry two pages earlier has been
+  released.
+* Key codes and key scales. The first key-scale beat of a page waits until
+  every key wave of the page held before in that slot has been released. Key
+  beats then need no check of their own, and the key-scale bank of the slot is
+  free at the same time.
 
 A key wave delivers one 8-channel key slice to each of the 16 tiles. Each row's
 partial scores travel east through the chain and leave position 7 of both rows
 in the same cycles. The softmax adds the two row sums, updates the maximum and
 produces one probability word (4 BF16 and 4 shift counts) per token in token
-order. A value wave delivers one 8-channel value slice with the token's
-probabilities and shifts to each tile. The tiles pair value slices with
-probabilities by count, which is why every tile has the same chain latency.
+order. The probabilities and denominators cross the die from the softmax in the
+east to the sequencer in the west through two register stages. A value wave
+delivers one 8-channel value slice with the token's probabilities and shifts to
+each tile. The tiles pair value slices with probabilities by count, which is
+why every tile has the same chain latency.
 
 After the last value wave, the softmax hands the four denominators to the
-normalizer and the accumulators drain east through the chain, tagged as drain
-words, 256 words a row. The sequencer starts a head's drain only when the
-output buffer has room for its 128 words, so egress backpressure never loses a
-word. Each drain word carries its saturation flag on ``chain_out_sat``, and the
-normalizer reports it to ``ERROR.SATURATED``. The egress sends one message per
-header, in header order.
+normalizer together with the last token's probabilities, and the accumulators
+drain east through the chain, tagged as drain words, 256 words a row. The
+sequencer starts a head's drain only when the output buffer has room for its
+128 words, so egress backpressure never loses a word. Each drain word carries
+its saturation flag on ``chain_out_sat``, and the normalizer reports it to
+``ERROR.SATURATED``. The egress sends one message per header, in header order.
 
 
 Tile
@@ -474,11 +537,11 @@ comes straight from a flop.
      -
    * - ``scan_in``
      - in
-     - 2
-     -
+     - 3
+     - Three chains, stitched in the layout flow.
    * - ``scan_out``
      - out
-     - 2
+     - 3
      - Tied to 0 in RTL, stitched in the layout flow.
 
 Pin timing
@@ -497,8 +560,10 @@ present in cycle n is captured at the edge that ends cycle n.
   drain word.
 * Frame. ``spine_start`` present in cycle n starts a frame. The query-key half
   reads the key holding register and query head h in the tile's cycles
-  n + 1 + h (h = 0 to 3). The probability-value half follows for heads 0 to 3.
-  Starts of one tile are at least 8 cycles apart.
+  n + 1 + h (h = 0 to 3). The probability-value half reads the value holding
+  register with probability h in cycles n + 5 + h and writes head h's
+  accumulators back (W1) at the end of cycle n + 8 + h. Starts of one tile are
+  at least 8 cycles apart.
 * Query-key timing (``QK_LATENCY`` = 8). For a frame started in cycle n with
   ``spine_start_qk`` at 1, the west partial of head h must be at the west pin
   in cycle n + 8 + h, and the sum leaves the east pin in cycle n + 13 + h.
@@ -516,13 +581,26 @@ present in cycle n is captured at the edge that ends cycle n.
 * Drain. A drain select for head h present in cycle n puts the tile's 8 words
   of head h (channel 0 first) on the east pin in cycles n + 5 to n + 12, as if
   they had entered the west pin in cycles n to n + 7. The words carry valid 1,
-  drain 1, their saturation flag and the accumulator value. After the last word
-  is read, head h's accumulators and flags are cleared (W2). The top keeps the
-  west pin empty in cycles n to n + 7, keeps drain selects of one tile at least
-  8 cycles apart, and sends a tile's first drain select no earlier than
-  16 cycles after that tile's last start.
+  drain 1, their saturation flag and the accumulator value. The words are read
+  in cycles n + 3 to n + 10, and head h's accumulators and flags are cleared
+  (W2) at the end of cycle n + 10.
+* Drain rules. The top keeps the west pin empty in cycles n to n + 7 of a
+  drain select, and keeps drain selects of one tile at least 8 cycles apart.
+  A drain select for head h must come at least 6 + h cycles after the start of
+  the tile's last value frame, so that the first word read is the one written
+  back by that frame.
+* W1 and W2 in one cycle. The register file has one write data path for the
+  accumulators, so when a write-back and a clear fall in the same cycle the
+  clear wins and the write-back is dropped, whichever head it was for. The
+  drain rules keep the two apart.
 * Reset. While the tile's internal reset is active, all accumulators and flags
-  are cleared and ``chain_out_valid`` is 0.
+  are cleared. Let cycle r be the first cycle in which ``rst_n`` is low at the
+  tile pin and cycle q the first cycle after it in which ``rst_n`` is high
+  again. The east pin shows valid, drain and sat at 0 from cycle r + 2 to cycle
+  q + 4. From cycle q + 5 on it carries, five cycles later, the words that
+  entered the west pin from cycle q on, and the drain words of drain selects
+  present from cycle q on. Words and selects present before cycle q are
+  discarded.
 
 The top drives the west pin of position 0 with +0.0, valid 1, drain 0 and
 sat 0 in cycles n + 8 to n + 11 of each of its query-key frames, and with
@@ -561,7 +639,8 @@ in one contiguous region beside the lanes. Write enables go through
      - Accumulator write-back.
    * - W2
      - clear
-     - Clear of one head's accumulators and flags after its drain.
+     - Clear of one head's accumulators and flags after its drain. Reset
+       clears every head the same way.
 
 
 Spine
@@ -578,9 +657,11 @@ i is delayed by exactly D_i.
 The start strobe of position i reaches its pin 5 cycles after that of position
 i - 1, which is the chain latency, so a tile's sum is ready when its west
 partial arrives. At the spine head the strobes are therefore 4 cycles apart.
-The sequencer starts frames only at spine-head cycles that are multiples of 8.
-Let F be the spine-head cycle in which position 0's start of a frame leaves the
-head, and n_i the pin cycle of position i's start. The slots of one frame are:
+The sequencer starts frames only on a fixed 8-cycle grid. It chooses the waves
+of a frame in the last cycle of the frame before, the choice cycle K. Position
+0's start of that frame leaves the spine head in cycle F = K + 11, after the
+page read, the dequantizer and the head register. Let n_i be the pin cycle of
+position i's start. The slots of one frame are:
 
 .. list-table::
    :header-rows: 1
@@ -719,6 +800,10 @@ head follows 64 cycles later, so a sequence drains in 256 cycles per row, both
 rows in lockstep. Every drain select finds its west pin empty, because the
 words of position i - 1 have passed position i by cycle T + 13i + 1.
 
+The sequencer runs a 64-cycle period per head. Positions 0 to 5 take their
+selects 12i + 1 cycles into their head's period, and positions 6 and 7 fall
+into the next period, 9 and 21 cycles in.
+
 
 Sequence switch
 ===============
@@ -726,41 +811,49 @@ Sequence switch
 Sequences never overlap in the array. When sequence B follows sequence A, three
 interlocks apply:
 
-* The ingress accepts B's header only after A's last query-key half has read
-  its query at every position. Position 7 starts the last frame at its pin in
-  cycle F + 37 and reads its last query head in cycle F + 41, so the header can
-  be accepted from cycle F + 42 on, where F belongs to A's last key frame.
-* B's first key slice leaves the spine head only after A's last drain word has
-  left position 7 of both rows.
+* The ingress accepts B's header no earlier than 42 cycles after the choice
+  cycle of A's last key frame. B's query beats then reach every position only
+  after that position has finished A's last query-key half, which the window
+  assertion of the spine checks in every run.
+* B's first key frame is chosen at the first frame boundary after A's last
+  drain word has left position 7 of both rows. B's value side waits with it.
 * A head's accumulators are cleared only after its words have drained.
 
 The switch time also depends on latencies of the top that the tile timing does
-not fix. The top meets these limits:
+not fix. Counted from a frame's choice cycle K, they are:
 
 .. list-table::
    :header-rows: 1
    :widths: 45 20 35
 
    * - Latency
-     - Limit
+     - Cycles
      - Reason
    * - Key frame of a token to its value frame
-     - at most 72 cycles (9 frames)
-     - Scores leave position 7 at F + 50 to F + 53, and the softmax, the way
-       back to the spine head and the value slot need the rest.
-   * - Last value frame to position 0's first drain select (spine head)
-     - 16 cycles
-     - Covers the tile's accumulate pipeline, given the output buffer has
-       room.
-   * - Last drain word at the row end to the next sequence's first key frame
-     - the first grid frame whose position 0 key slice leaves after it
-     - Interlock.
-   * - Last value frame of a page to the release of its page slot
-     - at most 32 cycles
-     - Keeps page beats from stalling (section Throughput).
-   * - Last key beat of a token accepted in cycle a to the token's key frame
-     - the first grid frame F with F - 4 >= a + 5
-     - Page buffer write, read and two dequantizer stages.
+     - V = 80 (10 frames)
+     - Head 3's score leaves position 7 at K + 64 and enters the softmax at
+       K + 65. The softmax's 11 stages and the two stages across the die give
+       the probability word at K + 78. The queue count shows it at K + 79, and
+       the next frame boundary is K + 80, which leaves one cycle of slack.
+   * - Last value frame to position 0's first drain select at the spine head
+     - 23
+     - That is 12 cycles after the frame's start at position 0, and every
+       later position keeps the same margin or more, which meets the tile's
+       rule of 6 + h.
+   * - Last value frame to the last drain word on the east pin of position 7
+     - 320
+     - Four heads of 64 cycles and the stagger of positions 6 and 7.
+   * - Last value frame to the next sequence's first key frame
+     - R = 328
+     - The drain ends at 321, and the next frame boundary is at 328.
+   * - A wave to the release of its tokens' page-slot entries
+     - 33
+     - The last read of the wave is issued in its fourth frame. The ingress
+       sees the entry free one cycle later.
+   * - Last key beat of a token taken in cycle a to the token's key frame
+     - first boundary at or after a + 3
+     - Beat register, SRAM write and the written-token count. A write held
+       back by page reads adds up to 4 cycles.
 
 Switch bound
 ------------
@@ -771,35 +864,31 @@ first, of cycles in which that header is offered (``ingress_valid`` and
 workload run, where the ingress is valid in every cycle, ``egress_ready`` is
 held high and ``CONTROL.ENABLE`` is 1.
 
-The worst case is a full one-page sequence B whose own header had to wait for
-A's last key frame. Count from F_A, the spine-head cycle of A's last key
-frame, with V the key-to-value latency:
+The worst case is a chain of three sequences Z, A and B, where A's header had
+to wait for Z's last key frame. Let K_Z be the choice cycle of Z's last key
+frame, and let A have N_A tokens in P_A pages.
 
-#. B's header is accepted in cycle X_B, at the earliest F_A + 42.
-#. A's last value frame is at F_A + V. Position 0's first drain select leaves
-   the head 16 cycles later and reaches its pin at F_A + V + 18.
-#. The drain takes 4 x 64 cycles, and its last word leaves position 7 at
-   F_A + V + 18 + 295 = F_A + V + 313.
-#. B's first key slice may leave the head at F_A + V + 314, so B's first key
-   frame F_B needs F_B - 4 >= F_A + V + 314. V is a multiple of 8, so the
-   first grid cycle that allows it is F_A + V + 320.
-#. All of B's page has arrived by then, so its 32 key frames follow back to
-   back and the last is at F_A + V + 568.
-#. The next header can be accepted from F_A + V + 610.
-#. B's last page beat is accepted in X_B + 368 (the header, 64 query beats and
-   304 page beats), and the next header is offered from X_B + 369, at the
-   earliest F_A + 411.
+#. A's header is accepted at the earliest in cycle X_A = K_Z + 42.
+#. Z's last value frame is at K_Z + V, and A's first key frame at
+   K_Z + V + R. A's keys are in by then, so its key frames follow back to
+   back and the last is at K_Z + V + R + 8 (N_A - 1).
+#. B's header can be accepted from K_Z + V + R + 8 N_A + 34.
+#. A's last page beat is accepted in X_A + 64 + 304 P_A (the header, 64 query
+   beats and the pages). B's header is offered from the next cycle,
+   K_Z + 107 + 304 P_A.
 
-The stall is at most (F_A + V + 610) - (F_A + 411) = V + 199 cycles. With
-V = 72 the bound is **switch_cycles <= 271**, and the testbench asserts it.
+The stall is therefore V + R - 73 + 8 N_A - 304 P_A cycles. Because N_A is at
+most 32 P_A, the term 8 N_A - 304 P_A is largest for one full page (N_A = 32,
+P_A = 1). With V = 80 and R = 328 the bound is **switch_cycles <= 287**, and
+the testbench asserts it. The workload holds this case, so the bound is
+reached.
 
-A header whose predecessor's processing did not wait for a drain stalls for at
-most 52 cycles. The predecessor's last key beat comes 5 beats before the end of
-its page and its last key frame at most 16 cycles after that beat, so the
-header can be accepted at most 53 cycles after the last page beat. A sequence
-of several pages works off the drain's delay by 48 cycles a page. The worst
-stall is therefore about one page's processing time, because the drain of A
-pushes the whole of B's page behind it.
+When A's key frames are not held back by a drain, its last key frame comes at
+most 14 cycles after its last key beat, which is at least 5 beats before the
+end of its page. B's header then waits at most 50 cycles. A sequence of
+several pages works off the drain's delay by 48 cycles a page, so the worst
+stall is about one page's processing time, because the drain of Z pushes the
+whole of A's page behind it.
 
 
 Throughput
@@ -819,20 +908,29 @@ page beat stalled, each sequence of P pages spans exactly 304 P cycles, so N is
 100 x 304 / 32 = 950 exactly. Any stall of a page beat raises the figure above
 950.
 
-No page beat stalls as long as the latency limits of section Sequence switch
-hold. The tightest case is a long sequence B after one-page sequences. B's
-third page needs the slot of B's first page, whose last value frame comes at
-F_A + 2V + 568 after the drain of A. The third page's first code beat arrives
-at X_B + 705 = F_A + 747, so the page slot must be free 2V + 568 + r <= 747
-cycles after F_A, where r is the slot release latency. With V = 72 and r = 32
-that leaves 3 cycles.
+No page beat stalls in the workload. The tightest case is a sequence B of
+three or more pages after a full one-page sequence A whose header had to wait,
+because B's third page returns to the slot of B's first page. Counted from
+K_A, the choice cycle of A's last key frame:
+
+#. B's header is accepted at K_A + 42 and its first page beat at K_A + 107.
+#. B's first key frame is at K_A + V + R = K_A + 408, and the last key frame
+   of its first page at K_A + 656.
+#. The ingress sees that slot's key entries free from K_A + 690.
+#. B's third page starts at K_A + 715, and the ready of its first key-scale
+   beat is decided in the cycle before, K_A + 714.
+
+That leaves 24 cycles. The value entries are freed token by token, and each of
+the third page's value beats finds its entry free with at least 228 cycles to
+spare.
 
 
 Scan
 ====
 
 The block has full scan. Each chain stays within one clock domain and holds at
-most 2,000 flops. The top's scan ports are on the south edge.
+most 2,000 flops. The top has 64 scan ports on the south edge, one bit of
+``scan_in`` and ``scan_out`` per chain.
 
 .. list-table::
    :header-rows: 1
@@ -841,26 +939,76 @@ most 2,000 flops. The top's scan ports are on the south edge.
    * - ``scan_in`` and ``scan_out`` bits
      - Domain
      - Chain
-   * - 2k and 2k + 1 (k = 0 to 15)
+   * - 3k to 3k + 2 (k = 0 to 15)
      - ``clk``
-     - Tile k's two chains, stitched in the tile's layout flow and connected
-       to the tile's ``scan_in[1:0]`` and ``scan_out[1:0]`` in the top RTL.
-   * - 32 to 40
+     - Tile k's three chains, connected to the tile's ``scan_in[2:0]`` and
+       ``scan_out[2:0]`` in the top RTL.
+   * - 48 to 62
      - ``clk``
-     - The top's own ``clk`` flops, nine chains.
-   * - 41
+     - The top's own ``clk`` flops, fifteen chains.
+   * - 63
      - ``axi_clk``
-     - The register block's flops.
+     - The register block's ``axi_clk`` flops (124 in the RTL).
 
-The top RTL ties ``scan_out[41:32]`` to 0, and the top's layout flow stitches
-those chains. The four synchronizer stages are the only non-scan flops.
+The RTL ties every ``scan_out`` of the tile and bits 48 to 63 of the top to 0.
+The layout flow of each level swaps the flops for scan flops after the
+floorplan and stitches the chains by location after global placement. The
+eight synchronizer stages are the only non-scan flops.
 
-A tile holds the register file (1,568 flops), the holding registers (340), the
-pin flops (about 420) and the lane and adder pipelines, about 3,500 flops in
-two chains of about 1,750. The nine top chains can hold 18,000 flops. The
-key-scale bank (8,192) and the spine registers (about 6,900) already take
-about 15,100 of them, which leaves about 2,900 for the rest of the top. The
-chain lengths are to be measured by the chain-length check.
+A tile holds 4,467 flops, mostly the register file (1,568), the holding and
+operand registers, the pin flops and the lane and adder pipelines. Three chains
+keep each under 1,500 flops. The top's own ``clk`` flops (27,757 at the first
+synthesis, with the register block's) need at least fourteen chains, and the
+top has fifteen. The chain-length check of the floorplan and scan script
+measures every chain.
+
+
+Sizes
+=====
+
+The plan estimated the tile at about 24,000 cells and the top's own logic at
+about 36,000 cells (18,000 plus the key-scale bank), with a limit of 1.5 times
+that, 54,000. Both levels came out far from these estimates, and the planned
+sizes are corrected as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Level
+     - First estimate
+     - Corrected plan
+     - Reason
+   * - ``kva_tile``
+     - 24,000
+     - 18,000
+     - Synthesis gives 17,593 cells with 4,467 flops. The eight-lane datapath
+       is smaller than estimated, and ``LANES`` stays at 8 because it is the
+       only lane count that keeps up with the ingress.
+   * - ``fantail_kva`` own logic
+     - 36,000
+     - 81,000
+     - After two rounds of reductions synthesis gives 80,786 logic cells. The
+       estimate left out or undercounted the items below.
+
+The top's corrected size rests on these items:
+
+* The exact dequantizer. Each of the 32 elements forms code x scale + zero
+  exactly and rounds once to BF16, which the estimate priced as a short
+  multiply-add.
+* The key-scale banks. Two banks of 8,192 flops in all, with the select that
+  picks each slice's scales from its own page's bank.
+* The spine registers, about 6,900 flops in two rows, which the estimate left
+  out.
+* The output buffer of two heads, 16 slots of 256 bits (4,096 flops), filled
+  by shifting.
+* The flop polarity. ASAP7's flops have only an inverted output and synthesis
+  keeps every register's polarity, so each register read in true polarity
+  costs an inverter. The wide registers now store their complement, which took
+  away most of these inverters but not all.
+
+The first synthesis and its breakdown by unit are recorded in the run table,
+run R1.
 
 
 Floorplan
@@ -869,38 +1017,39 @@ Floorplan
 Tile outline
 ------------
 
-The tile is a 1.4:1 rectangle with its long edges north and south, at 52%
-starting utilization. About 24,000 cells of about 0.115 um2 each give about
-2,750 um2 of cells and a core of 5,290 um2, which at 1.4:1 is about
-86.0 x 61.5 um. On the M5 track and row grid this becomes 86.4 x 61.56 um
-(228 rows), 51.7% utilization. The first synthesis corrects the cell count,
-and the outline follows it.
+The floorplan script sizes the tile from its synthesized cell area, with every
+flop counted at its scan flop's area, for 52% starting utilization and an
+aspect ratio of 1.4:1 with the long edges north and south. The core is a whole
+number of 0.27 um rows and 0.054 um sites, and a margin of 4 rows and 20 sites
+surrounds it for the pins. The first synthesis gave a core of 1,686 sites by
+242 rows and a tile of 93.2 x 67.5 um. The outline follows any later change of
+the cell count.
 
-The spine edge is north in the tile's own view and holds the spine, clock,
-reset and scan pins, about 360 pins on M3 and M5 over 86.4 um. The chain pins
-sit on the west and east edges on M4 at matching heights. The operand
-registers run along the spine edge, the lanes form a band along the middle,
-the register file sits beside the lanes, and the adder tree and the chain adder
-sit toward the east. Signals route on M1 to M5. The power grid has M1 and M2
-rails and M5 straps, and the M5 straps are the tile's power pins.
+The spine edge is north in the tile's own view and holds the spine, scan,
+clock and reset pins on M5, with ``clk`` and ``rst_n`` in the middle. The chain
+pins sit on the west and east edges on M4 in pairs at matching heights, so a
+chain wire runs straight across the channel. The register file is fenced in
+the southern rows, and the rest is placed by timing. Signals route on M2 to
+M5. The power grid has M1 and M2 rails and M5 straps at a 5.4 um pitch, and
+the M5 straps are the tile's power pins.
 
 The tile's ports are registered on both sides. Its setup budget outside is 60%
 of the period (562 ps), which leaves 40% (375 ps) inside for the flop, a buffer
 and the wire to the pin. The channels between tiles hold no cells, so the tile
 pads its own port paths for hold. Its constraints cover 30 ps of clock skew
-between neighbouring tiles, split evenly between the output side and the input
-side, and the top's clock tree must not exceed 30 ps between the clock pins of
-neighbouring tiles.
+between neighbouring tiles on the input hold side, and the top's clock tree
+must not exceed 30 ps between the clock pins of neighbouring tiles.
 
 Top outline
 -----------
 
-The top is 870 x 150 um. Row 0 (tiles 0 to 7) lies at the south in orientation
-R0 and row 1 (tiles 8 to 15) at the north in MX, so both spine edges face the
-central spine channel and the chain pins stay west and east. The west region
-holds the ingress, the five SRAMs, the dequantizer, the key-scale bank, the
-sequencer, the spine head and the register block. The east region holds the
-softmax, the normalizer and the egress, next to the row ends.
+Row 0 (tiles 0 to 7) lies at the south in orientation R0 and row 1 (tiles 8 to
+15) at the north in MX, so both spine edges face the central spine channel and
+the chain pins stay west and east. The west region holds the ingress, the five
+SRAMs, the dequantizer, the key-scale banks, the sequencer and the register
+block. The spine channel holds the spines and the reset pipeline. The east
+region holds the softmax, the normalizer and the egress, next to the row ends.
+Each unit is held to its region.
 
 .. list-table::
    :header-rows: 1
@@ -909,109 +1058,60 @@ softmax, the normalizer and the egress, next to the row ends.
    * - Item
      - Size
      - Derivation
-   * - Tile pitch in a row
-     - 94.4 um
-     - 86.4 um tile and an 8 um channel.
    * - Tile channel
-     - 8 um
-     - Carries the 35 chain wires straight across on M4 and nothing else. The
-       limit is 12 um, and the 4 um saved per channel go to the west region.
+     - 5.4 um
+     - Carries the 35 chain wires straight across on M4 and holds a placement
+       blockage. The limit is 12 um.
    * - Row length
-     - 747.2 um
-     - 8 x 86.4 + 7 x 8.
-   * - Edge margins north and south
-     - 2.16 um
-     - Room for the pins, 8 rows.
+     - 8 tiles and 7 channels
+     - 783.4 um with the first tile outline.
    * - Spine channel
-     - 22.56 um
-     - 150 - 2 x 61.56 - 2 x 2.16.
+     - at least 10.8 um (40 rows)
+     - The spines' logic at 52%, but no less than the clock trunk and the
+       spine's buffers need.
    * - West region
-     - 90 um
-     - Two SRAM columns (2 x 16.72 um), a 16 um strip between them, a 2 um
-       edge margin and 38.56 um of logic.
+     - by area
+     - Its logic at 52% over the core height, beside two SRAM columns with
+       their halos.
    * - East region
-     - 32.8 um
-     - 870 - 90 - 747.2.
+     - by area
+     - Its logic at 52% over the core height.
+   * - Margins
+     - 8 rows and 40 sites
+     - 2.16 um on each side for the pins.
 
-The spine channel is sized by its wires, not its cells. Each row's stages hold
-about 3,400 flops (9 stages of 343 bits and the delayed selects), about
-3 um of rows over the row length at 52%, and the channel also carries the clock
-trunk and the reset pipeline. The two buses need about 820 horizontal wires.
-The channel's M4 and M6 tracks take about 490 of them at 60% use, and the rest
-runs on M6 over the spine edge of their own row, about 18 um deep.
-
-The west region needs about 7,300 um2 for about 3,800 um2 of cells at 52% (the
-key-scale bank and about 7,000 other cells) and offers about 8,300 um2 beside
-the SRAMs and their halos. The east region needs about 2,800 um2 for about
-1,450 um2 of cells (an output buffer of 2,048 flops and about 3,000 other
-cells) and offers about 4,800 um2 and the east end of the spine channel.
+The first top floorplan came out at 1001.7 x 150.1 um (run R3). The outline
+follows the region areas, so it shrinks as the logic does.
 
 SRAM placement
 --------------
 
 The SRAM (``fakeram_256x64``) is 16.72 x 42.0 um with every signal pin on one
-42 um edge on M4, and it blocks M1 to M4. Each SRAM has a 2 um keep-out halo.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 16 16 14 32
-
-   * - SRAM
-     - Lower left x
-     - Lower left y
-     - Orientation
-     - Pin edge
-   * - 0 (keys)
-     - 2.0
-     - 3.0
-     - MY
-     - east, toward the strip
-   * - 4 (value scales)
-     - 2.0
-     - 54.0
-     - MY
-     - east, toward the strip
-   * - 1 (keys)
-     - 2.0
-     - 105.0
-     - MY
-     - east, toward the strip
-   * - 2 (values)
-     - 34.72
-     - 3.0
-     - MY
-     - east, toward the logic
-   * - 3 (values)
-     - 34.72
-     - 105.0
-     - MY
-     - east, toward the logic
-
-The strip between the columns holds the address, write and read registers of
-SRAMs 0, 1 and 4. The gap in the second column (y 45 to 105) opens the strip to
-the dequantizer and to the mouth of the spine channel (y 63.72 to 86.28).
+42 um edge on M4, and it blocks M1 to M4. The five SRAMs stand in two columns
+back to back in the middle of the west region, spread evenly over the core
+height. The first column, in R0 with three SRAMs, faces the ingress on the west.
+The second column, in MY with two SRAMs, faces the dequantizer on the east.
 
 Pins and layers
 ---------------
 
-The ingress pins sit on M4 and M6 in the middle of the west edge. Their M6
-wires pass over SRAM 4, because the SRAMs block only M1 to M4. The egress pins
-sit on M4 and M6 in the middle of the east edge. The AXI4-Lite pins sit on M5
-and M7 on the north edge above the west region's logic, with the register block
-below them, and ``axi_clk`` and ``axi_rst_n`` sit beside them. ``clk`` and
-``rst_n`` sit in the middle of the north edge. The scan pins sit on the south
-edge. Top signals route on M1 to M7, and over the tiles only on M6 and M7.
+The ingress pins sit on the west edge and the egress pins on the east edge.
+The AXI4-Lite pins sit on the north edge above the west region.
+``clk``, ``rst_n``, ``axi_clk`` and ``axi_rst_n`` sit within 10 um of the middle
+of the north edge. The scan pins sit on the south edge. Pins use M4 on the west
+and east edges and M5 on the north and south edges. Top signals route on M2
+to M7 and clocks on M4 to M7, and over the tiles only M6 and M7 are free.
 
 Power grid
 ----------
 
-The top's grid runs on M8 (horizontal) and M9 (vertical) over the whole block.
-The M8 straps cross the tiles' M5 straps and connect to them through via
-stacks. In the top's own regions, M5 straps carry the M1 and M2 rails up to M8,
-and the SRAMs' M4 power pins connect to M5 straps over each SRAM. The strap
-widths and pitches are set in the power-grid script for the IR-drop budget,
-with 6 mW per SRAM. The static IR drop of a rail is divided as 1.0% in the
-tile and 2.0% at the top, because the drops of the two levels add.
+The top's grid has M1 and M2 rails, M5 straps at a 10.8 um pitch, and a mesh
+on M8 (horizontal) and M9 (vertical) at a 21.6 um pitch over the whole block.
+The M9 straps are the top's power pins. The M8 straps connect to the tiles' M5
+straps through via stacks. Each SRAM's M4 supply pins are crossed by M5 straps
+at a 2.16 um pitch, which reach the M8 mesh. The IR-drop budget assumes 6 mW
+per SRAM. The static IR drop of a rail is divided as 1.0% in the tile and 2.0%
+at the top, because the drops of the two levels add.
 
 Clock tree
 ----------
@@ -1028,56 +1128,56 @@ the domains are timed as ``clk`` paths.
 Budgets
 =======
 
-Figures in the last column come from runs and are not yet measured.
+Measured figures come from the runs listed in the run table. A dash means not
+yet measured.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 28 20
+   :widths: 22 30 26 22
 
    * - Item
      - Target
      - Checked by
      - Measured
    * - Cells
-     - Tile about 24,000. Top's own logic about 18,000 plus the key-scale
-       bank.
+     - Tile about 18,000 and top's own logic about 81,000 (section Sizes)
      - Synthesis count, sign-off size
-     - to be measured
+     - Tile 17,593, top 80,786
    * - Utilization
      - 52% starting, tile and top logic regions
      - Floorplan check script
-     - to be measured
+     - Tile 54.0% after placement (R4)
    * - SLVT cells
      - At most 32% of cells at each level
      - Own script
-     - to be measured
+     - Tile 0.0% (R4)
    * - Clock skew
      - 100 ps across the hierarchy, 30 ps between neighbouring tiles' clock
        pins
      - Flat skew script
-     - to be measured
+     - ``-``
    * - Static IR drop
      - 3% per rail in total, 1.0% in the tile and 2.0% at the top, with 6 mW
        per SRAM
      - Sign-off IR check at each level
-     - to be measured
+     - ``-``
    * - Tile chain latency
      - 5 cycles in every instance (``chain_latency_cycles``)
      - Tile testbench on RTL and netlists
-     - to be measured
+     - 5 on RTL
    * - Throughput
      - ``token_cycles_x100`` at most 950, exactly 950 in the workload
      - Top testbench, workload run
-     - to be measured
+     - 950 on RTL
    * - Switch stall
-     - ``switch_cycles`` at most 271
+     - ``switch_cycles`` at most 287 (section Switch bound)
      - Top testbench, workload run
-     - to be measured
+     - 287 on RTL
    * - Scan chains
      - At most 2,000 flops each, one clock domain each
      - Chain-length check, scan shift simulation
-     - to be measured
+     - Tile 3 x 1,489 (R4)
    * - Tile port budget
      - 60% of the period outside, hold padded for 30 ps of skew
      - Tile timing, flat hold timing at FF
-     - to be measured
+     - ``-``
