@@ -6,6 +6,9 @@ EQUIV := eqcheck
 SIM := poppy
 THREADS := 8
 
+# Layout hooks for what the router does beyond OpenROAD's commands
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 # Progress lines of the layout scripts carry a time stamp
 PROGRESS := { grep --line-buffered -E '^\[[0-9]{2}:[0-9]{2}:[0-9]{2}\]|^Error|ERROR' || true; }
 
