@@ -52,8 +52,31 @@ $(TILE)/place.stamp: $(TILE)/pdn.odb flow/kva_tile/place.tcl flow/kva_tile/pins.
 $(TILE)/placed.odb: $(TILE)/place.stamp
 	BUILD_DIR=$(TILE) $(call run_pnr,flow/kva_tile/place.tcl,$(TILE)/place.log)
 
-# Tile views for the top: abstract LEF and a timing model at each corner
-$(TILE)/views.stamp: $(TILE)/placed.odb flow/kva_tile/views.tcl $(FLOW_COMMON) constraints/kva_tile.sdc FORCE
+# Tile clock tree, routing and finish
+$(TILE)/cts.stamp: $(TILE)/placed.odb flow/kva_tile/cts.tcl $(FLOW_COMMON) $(PNR_HOOKS) constraints/kva_tile.sdc FORCE
+	$(stamp)
+$(TILE)/cts.odb: $(TILE)/cts.stamp
+	BUILD_DIR=$(TILE) $(call run_pnr,flow/kva_tile/cts.tcl,$(TILE)/cts.log)
+$(TILE)/route.stamp: $(TILE)/cts.odb flow/kva_tile/route.tcl $(FLOW_COMMON) $(PNR_HOOKS) constraints/kva_tile.sdc FORCE
+	$(stamp)
+$(TILE)/routed.odb: $(TILE)/route.stamp
+	BUILD_DIR=$(TILE) $(call run_pnr,flow/kva_tile/route.tcl,$(TILE)/route.log)
+$(TILE)/finish.stamp: $(TILE)/routed.odb flow/kva_tile/finish.tcl $(FLOW_COMMON) constraints/kva_tile.sdc FORCE
+	$(stamp)
+TILE_FINAL := $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef
+$(TILE_FINAL) &: $(TILE)/finish.stamp
+	BUILD_DIR=$(TILE) $(call run_pnr,flow/kva_tile/finish.tcl,$(TILE)/finish.log)
+
+# Tile GDS: the routed DEF merged with the cells' layouts
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(TILE)/final.gds: $(TILE)/final.def flow/common/gds.py
+	python3 flow/common/gds.py --def $< --top kva_tile --lefs $(CELL_LEFS) --gds $(CELL_GDS) --out $@ > $(TILE)/gds.log 2>&1 \
+	  || { tail -20 $(TILE)/gds.log; false; }
+	tail -1 $(TILE)/gds.log
+
+# Tile views for the top: abstract LEF and a timing model at each corner, from the routed tile
+$(TILE)/views.stamp: $(TILE)/final.odb $(TILE)/final.spef flow/kva_tile/views.tcl $(FLOW_COMMON) constraints/kva_tile.sdc FORCE
 	$(stamp)
 TILE_VIEWS := $(TILE)/kva_tile.lef $(TILE)/kva_tile_slow.lib $(TILE)/kva_tile_typical.lib $(TILE)/kva_tile_fast.lib
 $(TILE_VIEWS) &: $(TILE)/views.stamp
@@ -61,12 +84,16 @@ $(TILE_VIEWS) &: $(TILE)/views.stamp
 	  CORNER=$$corner BUILD_DIR=$(TILE) $(call run_pnr,flow/kva_tile/views.tcl,$(TILE)/views_$$corner.log); \
 	done
 
-.PHONY: synth-kva_tile floorplan-kva_tile pdn-kva_tile place-kva_tile views-kva_tile
+.PHONY: synth-kva_tile floorplan-kva_tile pdn-kva_tile place-kva_tile cts-kva_tile route-kva_tile gds-kva_tile views-kva_tile final-kva_tile
 synth-kva_tile: $(TILE)/synth.v
 floorplan-kva_tile: $(TILE)/floorplan.odb
 pdn-kva_tile: $(TILE)/pdn.odb
 place-kva_tile: $(TILE)/placed.odb
+cts-kva_tile: $(TILE)/cts.odb
+route-kva_tile: $(TILE)/routed.odb
+gds-kva_tile: $(TILE)/final.gds
 views-kva_tile: $(TILE)/kva_tile.lef
+final-kva_tile: gds-kva_tile views-kva_tile picture-kva_tile-routed
 
 # Top synthesis, with the tiles and SRAMs as black boxes
 TOP_MACRO_LIBS := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TILE)/kva_tile_slow.lib
@@ -110,12 +137,16 @@ $(TILE)/equiv.pass: $(TILE)/equiv.stamp
 .PHONY: equiv-kva_tile
 equiv-kva_tile: $(TILE)/equiv.pass
 
-# Placement pictures
-.PHONY: picture-kva_tile picture-fantail_kva
+# Placement and routing pictures
+.PHONY: picture-kva_tile picture-kva_tile-routed picture-fantail_kva
 picture-kva_tile: $(TILE)/placed.odb
 	@mkdir -p doc/images
 	BUILD_DIR=$(TILE) MACRO_LEFS= RESOLUTION=0.1 PICTURE=doc/images/kva_tile_placed.png \
 	  $(call run_picture,flow/common/picture.tcl,$(TILE)/picture.log)
+picture-kva_tile-routed: $(TILE)/final.def
+	@mkdir -p doc/images
+	BUILD_DIR=$(TILE) DEF=final.def MACRO_LEFS= RESOLUTION=0.1 PICTURE=doc/images/kva_tile_routed.png \
+	  $(call run_picture,flow/common/picture.tcl,$(TILE)/picture_routed.log)
 picture-fantail_kva: $(TOP)/placed.odb
 	@mkdir -p doc/images
 	BUILD_DIR=$(TOP) MACRO_LEFS="$(PLATFORM)/lef/fakeram_256x64.lef $(TILE)/kva_tile.lef" RESOLUTION=0.5 PICTURE=doc/images/fantail_kva_placed.png \
@@ -150,7 +181,7 @@ signoff: signoff-kva_tile signoff-fantail_kva
 signoff-sources:
 	signoff run signoff/kva_tile.toml --only lock,design,bench --out build/signoff-ci/kva_tile
 	signoff run signoff/fantail_kva.toml --only lock,design,bench --out build/signoff-ci/fantail_kva
-signoff-kva_tile:
+signoff-kva_tile: final-kva_tile
 	signoff run signoff/kva_tile.toml
 signoff-fantail_kva:
 	signoff run signoff/fantail_kva.toml

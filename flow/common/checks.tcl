@@ -48,11 +48,22 @@ proc report_size {} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
     incr cells
     if {[string match *_SL [$master getName]]} { incr slvt }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   progress [format "size: %d cells, %.1f um2, utilization %.1f%% of the rows, SLVT %.1f%%" \
     $cells $area [expr {100 * $area / $row_area}] [expr {100.0 * $slvt / $cells}]]
+}
+
+# Report setup at the slow corner and hold at both corners, with the worst paths in files
+proc report_stage_timing {stage} {
+  global build
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/${stage}_hold.rpt
+  progress [format "%s: setup WNS %.1f ps, TNS %.1f ps at the slow corner" $stage \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+  progress [format "%s: hold WNS %.1f ps at the slow corner, %.1f ps at the fast corner" $stage \
+    [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 }

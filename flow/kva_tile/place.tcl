@@ -4,6 +4,7 @@ source flow/common/setup.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
 source flow/kva_tile/pins.tcl
+source tools/pnr_hooks.tcl
 read_db $build/pdn.odb
 read_sdc constraints/kva_tile.sdc
 
@@ -32,7 +33,7 @@ estimate_parasitics -placement
 progress "place: repaired and legalized"
 
 # Repair setup at the slow corner
-repair_timing -setup -skip_remap
+repair_setup 0
 detailed_placement
 estimate_parasitics -placement
 progress "place: setup repaired"

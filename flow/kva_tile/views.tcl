@@ -1,15 +1,16 @@
 # Tile views for the top
 
 source flow/common/setup.tcl
-read_db $build/placed.odb
+read_db $build/final.odb
+read_spef $build/final.spef
 
-# Read the constraints without port drivers, which a model would count into every arc
+# Read the constraints with the tree built and without port drivers, which a model would count into every arc
+set ::clock_tree_built 1
 set ::port_drivers 0
 read_sdc constraints/kva_tile.sdc
-estimate_parasitics -placement
 
 # Write the timing model of this session's one corner
-write_timing_model -corner $corners -library_name kva_tile_$corners $build/kva_tile_$corners.lib
+write_timing_model -library_name kva_tile_$corners $build/kva_tile_$corners.lib
 progress "views: wrote $build/kva_tile_$corners.lib"
 
 # Write the abstract at the slow corner's run
