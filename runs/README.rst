@@ -65,3 +65,14 @@ tree is shown for information only. Area is the placed standard-cell area.
      - not run
      - 3,209.6
      - :doc:`r04_tile_three_chains`
+   * - R5
+     - kva_tile
+     - 8a7d782
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +30.2
+     - 0
+     - +9.6 at FF
+     - 0
+     - 0
+     - 3,499.1
+     - :doc:`r05_tile_signoff`

@@ -7,12 +7,15 @@ module kva_tile_tb;
   localparam int FRAME_CYCLES = 8;
   localparam int HEADS = 4;
   localparam int LANES = 8;
+  localparam int QUIET_FROM = 2;
+  localparam int QUIET_UNTIL = 4;
 
   // bench limits
   localparam int MAX_TOKENS = 512;
   localparam int MAX_RELOADS = 64;
   localparam int RELOAD_GAP = 16;
   localparam int RESET_CYCLES = 8;
+  localparam int RESUME_WORDS = 4;
   localparam int MAX_CYCLES = 8192;
   localparam int MAX_ERRORS_SHOWN = 20;
 
@@ -24,6 +27,7 @@ module kva_tile_tb;
   localparam int EXPECT_DRAIN = 4;
   localparam int EXPECT_CLEARED = 5;
   localparam int EXPECT_IGNORE = 6;
+  localparam int EXPECT_RESUMED = 7;
 
   typedef struct packed {
     logic         reset;
@@ -125,6 +129,7 @@ module kva_tile_tb;
   int           expect_index [0:MAX_CYCLES-1];
   int           expect_head [0:MAX_CYCLES-1];
   int           expect_channel [0:MAX_CYCLES-1];
+  logic         quiet [0:MAX_CYCLES-1];
 
   // run state
   string        case_name;
@@ -144,6 +149,8 @@ module kva_tile_tb;
   int           score_errors;
   int           drain_errors;
   int           cleared_errors;
+  int           quiet_errors;
+  int           quiet_start;
   real          period_ns;
   real          high_ns;
   real          low_ns;
@@ -187,6 +194,7 @@ module kva_tile_tb;
       EXPECT_DRAIN: return $sformatf("drain word of head %0d channel %0d", expect_head[cycle], expect_channel[cycle]);
       EXPECT_CLEARED: return $sformatf("cleared drain word of head %0d channel %0d (pass %0d)", expect_head[cycle],
                                        expect_channel[cycle], expect_index[cycle]);
+      EXPECT_RESUMED: return $sformatf("word %0d sent after the reset", expect_index[cycle]);
       default: return "no word";
     endcase
   endfunction
@@ -235,6 +243,32 @@ module kva_tile_tb;
     end
   endtask
 
+  // Hold the reset with tagged drain words on the west pin across it.
+  task automatic schedule_reset(input int first, input int cycles);
+    int release_cycle;
+    logic sat;
+    release_cycle = first + cycles;
+
+    // send words that the reset must discard, reusing the noise as data
+    for (int cycle = first; cycle < release_cycle; cycle++) begin
+      inputs[cycle].reset = 1'b1;
+      west_word(cycle, 1'b1, 1'b1, inputs[cycle].chain_data);
+    end
+
+    // send words from the release on, which must pass
+    for (int offset = 0; offset < RESUME_WORDS; offset++) begin
+      sat = (offset != 1);
+      west_word(release_cycle + offset, 1'b1, sat, inputs[release_cycle + offset].chain_data);
+      expect_east(release_cycle + offset + CHAIN_LATENCY, EXPECT_RESUMED, offset, 0, 0, 1'b1, sat,
+                  inputs[release_cycle + offset].chain_data);
+    end
+
+    // mark the cycles in which the east tags must read 0
+    for (int cycle = first + QUIET_FROM; cycle <= release_cycle + QUIET_UNTIL; cycle++) begin
+      quiet[cycle] = 1'b1;
+    end
+  endtask
+
   // Place a value slice somewhere in the value window of a frame.
   task automatic value_slice(input int frame_start, input int token);
     logic [467:0] row;
@@ -279,13 +313,16 @@ module kva_tile_tb;
       inputs[cycle].chain_drain = wide[88];
       inputs[cycle].chain_sat = wide[89];
       inputs[cycle].chain_data = wide[127:96];
-      inputs[cycle].reset = (cycle < reset_end);
       expected[cycle] = '0;
+      quiet[cycle] = 1'b0;
       expect_kind[cycle] = (cycle < 4) ? EXPECT_IGNORE : EXPECT_NONE;
       expect_index[cycle] = 0;
       expect_head[cycle] = 0;
       expect_channel[cycle] = 0;
     end
+
+    // reset the tile at power-up
+    schedule_reset(0, reset_end);
 
     // load the four query heads
     for (int head = 0; head < HEADS; head++) begin
@@ -424,9 +461,7 @@ module kva_tile_tb;
     end
     abort_head = order[2];
     abort_cycle = drain_start + 7;
-    for (cycle = abort_cycle; cycle < abort_cycle + RESET_CYCLES; cycle++) begin
-      inputs[cycle].reset = 1'b1;
-    end
+    schedule_reset(abort_cycle, RESET_CYCLES);
 
     // Skip the first cycle of the internal reset, in which the east register still
     // shows the word it took before. The rest of the drain must not appear.
@@ -500,6 +535,15 @@ module kva_tile_tb;
     end
   endtask
 
+  // Check that the east tags read 0 while the reset clears the chain.
+  task automatic check_quiet(input int cycle);
+    if (chain_out_valid !== 1'b0 || chain_out_drain !== 1'b0 || chain_out_sat !== 1'b0) begin
+      quiet_errors = quiet_errors + 1;
+      report_error($sformatf("cycle %0d: east valid %0d drain %0d sat %0d around a reset, all must be 0", cycle,
+                             chain_out_valid, chain_out_drain, chain_out_sat));
+    end
+  endtask
+
   // Derive both clock phases from the period.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -529,6 +573,8 @@ module kva_tile_tb;
     score_errors = 0;
     drain_errors = 0;
     cleared_errors = 0;
+    quiet_errors = 0;
+    quiet_start = 0;
     latency = -1;
     scan_en = 1'b0;
     scan_in = 3'b000;
@@ -583,6 +629,9 @@ module kva_tile_tb;
       @(negedge clk);
       drive(cycle);
       check_east(cycle);
+      if (quiet[cycle]) begin
+        check_quiet(cycle);
+      end
 
       // measure the chain on the first probe word
       if (latency < 0 && cycle >= probe_cycle && chain_out_valid && chain_out_drain &&
@@ -592,6 +641,13 @@ module kva_tile_tb;
       end
 
       // report progress
+      if (quiet[cycle] && (cycle == 0 || !quiet[cycle - 1])) begin
+        quiet_start = cycle;
+      end
+      if (quiet[cycle] && !quiet[cycle + 1]) begin
+        $display("tile: east tags checked at 0 from cycle %0d to %0d around a reset, %0d wrong cycles so far",
+                 quiet_start, cycle, quiet_errors);
+      end
       if (cycle == reset_end + 10) begin
         $display("tile: query heads loaded");
       end
