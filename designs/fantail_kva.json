@@ -22,6 +22,7 @@
                          "+case=bad_header",
                          "+case=saturation",
                          "+case=special",
+                         "+case=edges",
                          "+case=reset +test=registers",
                          "+case=random +test=random +seed=1",
                          "+case=random +test=random +seed=2"]},

@@ -326,6 +326,167 @@ def case_random():
     return build_top("random", specs)
 
 
+
+# Edge case: chain compares, exact zero sums and the exact fix() minimum
+
+BF16_ONE = 0x3F80
+EDGE_PROBE_SEQUENCES = 14
+EDGE_GROUPS = 4
+EDGE_CODES = (1, 2, 4, 8)
+EDGE_FOCUS = (1, 3, 12, 1)
+
+
+def fp32_chunks(bits):
+    # split an FP32 value into BF16 terms of eight significand bits each
+    if not (bits >> 23) & 0xFF:
+        return []
+    sign = -1 if bits >> 31 else 1
+    significand = (1 << 23) | (bits & 0x7FFFFF)
+    exponent = ((bits >> 23) & 0xFF) - 150
+    chunks = []
+    for low in (16, 8, 0):
+        part = (significand >> low) & 0xFF
+        if part:
+            scale = exponent + low
+            numerator = sign * part * (2 ** max(scale, 0))
+            chunks.append(model.bf16_from_ratio(numerator, 2 ** max(-scale, 0)))
+    return chunks
+
+
+def probe_pair(rng, bit, west_larger):
+    # Build west and local keys that agree above the probed bit, so that one flipped
+    # bit of either key in the chain adder's compare changes which operand leads.
+    if bit < 23:
+        biased = rng.randint(125, 130)
+        upper = rng.getrandbits(7) << 16 & ~((2 << bit) - 1) & 0x7FFFFF
+        base = (biased << 23) | upper
+        if west_larger:
+            west, local = base + (1 << bit), base + (1 << (bit - 1))
+        else:
+            west, local = base, base + (1 << bit)
+    else:
+        step = bit - 23
+        if west_larger:
+            choices = [e for e in range(0, 255, 2 << step) if 127 <= e + (1 << step) <= 227]
+            if step == 0:
+                choices = [e for e in choices if e >= 2]
+            base = rng.choice(choices) << 23
+            west, local = base + (1 << bit), base + (1 << (bit - 1))
+        else:
+            choices = [e for e in range(1, 255) if not e >> step & 1 and 127 <= e + (1 << step) <= 227]
+            base = rng.choice(choices) << 23
+            west, local = base, base + (1 << bit)
+    sign = rng.getrandbits(1) << 31
+    return west | sign, local | (sign ^ (1 << 31))
+
+
+def edge_probe_plans(rng):
+    # every tile that has a west neighbour, every key bit, both orders; a probe at the row
+    # end may not leave a large remainder, so exponent bits stop at position 6
+    plans = []
+    for row in range(2):
+        for position in range(1, model.TILES_PER_ROW):
+            for bit in range(31 if position < 7 else 23):
+                for west_larger in (True, False):
+                    if west_larger and bit == 0:
+                        continue
+                    plans.append((row, position, bit, west_larger))
+    rng.shuffle(plans)
+
+    # lead with bit 12 of tile 11's local operand, then take the shuffled rest
+    focus = (EDGE_FOCUS[0], EDGE_FOCUS[1], EDGE_FOCUS[2], bool(EDGE_FOCUS[3]))
+    plans.remove(focus)
+    plans.insert(0, focus)
+    return plans
+
+
+def edge_page(rng, groups):
+    # keys equal their codes; token 0 scores zero and token 1 + 4g + m lights group g times 2^m
+    tokens = [TokenCodes([0] * model.CHANNELS, [rng.randrange(16) for _ in range(model.CHANNELS)],
+                         random_value_scales(rng))]
+    for group in groups:
+        for code in EDGE_CODES:
+            keys = [code if channel in group else 0 for channel in range(model.CHANNELS)]
+            tokens.append(TokenCodes(keys, [rng.randrange(16) for _ in range(model.CHANNELS)],
+                                     random_value_scales(rng)))
+    while len(tokens) < model.PAGE_TOKENS:
+        tokens.append(TokenCodes([0] * model.CHANNELS, [0] * model.CHANNELS, [BF16_ZERO] * 4))
+    count = 1 + len(groups) * len(EDGE_CODES)
+    return count, Page([BF16_ONE] * model.CHANNELS, [BF16_ZERO] * model.CHANNELS, tokens)
+
+
+def place_sum(query, head, tile, channels, bits):
+    chunks = fp32_chunks(bits)
+    assert len(chunks) <= len(channels), hex(bits)
+    for channel, chunk in zip(channels, chunks):
+        query[head][8 * tile + channel] = chunk
+    key = [BF16_ONE if channel in channels else BF16_ZERO for channel in range(model.LANES)]
+    assert model.product_sum(query[head][8 * tile:8 * tile + 8], key) == bits, hex(bits)
+
+
+def edge_probe_sequence(rng, plans):
+    # each group, head and row carries one probe: west sum at position p - 1, local sum
+    # at p and, where there is room, the exact negation of the result at p + 1
+    query = [[BF16_ZERO] * model.CHANNELS for _ in range(model.HEADS)]
+    for group in range(EDGE_GROUPS):
+        channels = (2 * group, 2 * group + 1)
+        for head in range(model.HEADS):
+            for row in range(2):
+                index = next(i for i, plan in enumerate(plans) if plan[0] == row)
+                _, position, bit, west_larger = plans.pop(index)
+                west, local = probe_pair(rng, bit, west_larger)
+                tile = row * model.TILES_PER_ROW + position
+                place_sum(query, head, tile - 1, channels, west)
+                place_sum(query, head, tile, channels, local)
+                remainder = model.chain_add(west, local)
+                if position < model.TILES_PER_ROW - 1 and remainder:
+                    place_sum(query, head, tile + 1, channels, remainder ^ (1 << 31))
+    groups = [{8 * tile + 2 * group + lane for tile in range(model.TILES) for lane in range(2)}
+              for group in range(EDGE_GROUPS)]
+    count, page = edge_page(rng, groups)
+    return SequenceSpec(count, query, [page])
+
+
+def edge_zero_sequence(rng):
+    # products of 2^60 and more that cancel exactly inside a tile and along each row
+    query = [[BF16_ZERO] * model.CHANNELS for _ in range(model.HEADS)]
+    for head, power in enumerate((60, 75, 90, 105)):
+        large = bf16(2.0 ** power)
+        for tile in range(model.TILES):
+            position = tile % model.TILES_PER_ROW
+            base = 8 * tile
+            query[head][base + 0] = large
+            query[head][base + 1] = large ^ 0x8000
+            query[head][base + 2] = large if position % 2 == 0 else large ^ 0x8000
+            if 0 < position < 7:
+                query[head][base + 3] = large if position % 2 else large ^ 0x8000
+            query[head][base + 4] = large
+            query[head][base + 5] = large ^ 0x8000
+            query[head][base + 6] = bf16(1.5)
+    groups = [{8 * tile + lane for tile in range(model.TILES) for lane in lanes}
+              for lanes in ((0, 1), (2,), (3,), (4, 5, 6))]
+    count, page = edge_page(rng, groups)
+    return SequenceSpec(count, query, [page])
+
+
+def edge_minimum_sequence(rng):
+    # one token with every value at -2^19, so every product fixes to exactly -2^31
+    minimum = bf16(-(2.0 ** 19))
+    token = TokenCodes([rng.randrange(16) for _ in range(model.CHANNELS)], [0] * model.CHANNELS,
+                       [BF16_ONE, minimum, BF16_ONE, minimum])
+    page = random_page(rng)
+    page.tokens[0] = token
+    return SequenceSpec(1, [[BF16_ZERO] * model.CHANNELS for _ in range(model.HEADS)], [page])
+
+
+def case_edges():
+    rng = random.Random(1008)
+    plans = edge_probe_plans(rng)
+    specs = [edge_minimum_sequence(rng), edge_zero_sequence(rng)]
+    specs += [edge_probe_sequence(rng, plans) for _ in range(EDGE_PROBE_SEQUENCES)]
+    return build_top("edges", specs)
+
+
 # Tile cases
 
 @dataclass
@@ -697,7 +858,7 @@ def write_tile(case):
 
 def main():
     for builder in (case_workload, case_stall, case_reset, case_bad_header, case_saturation, case_special,
-                    case_random):
+                    case_random, case_edges):
         write_top(builder())
     for builder in (case_tile_basic, case_tile_special, case_tile_edges):
         write_tile(builder())

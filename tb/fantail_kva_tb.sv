@@ -24,7 +24,7 @@ module fantail_kva_tb;
 
   // bounds from the specification
   localparam int TOKEN_CYCLES_BOUND = 950;
-  localparam int SWITCH_CYCLES_BOUND = 320;
+  localparam int SWITCH_CYCLES_BOUND = 287;
 
   // bench limits
   localparam int MAX_BEATS = 16384;
@@ -1598,7 +1598,7 @@ module fantail_kva_tb;
       "saturation": test_saturation();
       "registers": test_registers();
       "random": test_random();
-      "special": test_stream();
+      "special", "edges": test_stream();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     if (wrong_beats > 0) begin
