@@ -189,6 +189,17 @@ module fantail_kva (
   logic         message_push;
   logic         message_zero;
 
+  // Carry the output buffer's room to the ingress over two register stages, which the floorplan
+  // spreads along the spine channel. Headers are at least 65 beats apart, so the ingress never
+  // takes a header on a stale room. The stages have no reset, because the buffer shows room
+  // throughout the core reset, which outlasts them.
+  logic room_travel [2];
+
+  always_ff @(posedge clk) begin
+    room_travel[0] <= message_room;
+    room_travel[1] <= room_travel[0];
+  end
+
   kva_ingress u_ingress (
     .clk                 (clk),
     .rst_n               (core_rst_n),
@@ -199,7 +210,7 @@ module fantail_kva (
     .cfg_enable          (cfg_enable),
     .cfg_token_limit     (cfg_token_limit),
     .header_allowed      (header_allowed),
-    .message_room        (message_room),
+    .message_room        (room_travel[1]),
     .key_release         (key_release),
     .key_release_token   (key_release_token),
     .value_release       (value_release),
@@ -1024,6 +1035,7 @@ module fantail_kva (
   kva_normalize u_normalize (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .den_valid   (den_valid),
     .den_data    (den_data),
     .drain_valid (row_valid[0] && row_drain[0]),
@@ -1042,6 +1054,7 @@ module fantail_kva (
   kva_egress u_egress (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .word_valid   (word_valid),
     .word_row0    (word_row0),
     .word_row1    (word_row1),

@@ -2,6 +2,7 @@
 module kva_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         word_valid,
   input  logic [15:0]  word_row0,
   input  logic [15:0]  word_row1,
@@ -37,6 +38,11 @@ module kva_egress (
   end
 
   // Shift both rows into their slots, channel 0 ending at the bottom
+  // Each slot is written through its own clock gate, so its flops need no enable multiplexer.
+  // Every word position loads the complement of the one above it, so even positions hold
+  // inverted words and each shift takes the previous flop's inverted output directly.
+  localparam logic [255:0] INVERTED_LANES = {8{16'h0000, 16'hffff}};
+
   logic [15:0][255:0] slot_data;
 
   for (genvar slot = 0; slot < 16; slot++) begin : g_slot
@@ -44,10 +50,20 @@ module kva_egress (
     localparam logic SLOT_ROW = slot[2];
     localparam logic [1:0] SLOT_BEAT = slot[1:0];
 
-    always_ff @(posedge clk) begin
-      if (word_valid && (write_head == SLOT_HEAD) && (write_index[5:4] == SLOT_BEAT)) begin
-        slot_data[slot] <= {SLOT_ROW ? word_row1 : word_row0, slot_data[slot][255:16]};
-      end
+    logic slot_enable;
+    logic slot_clk;
+
+    assign slot_enable = word_valid && (write_head == SLOT_HEAD) && (write_index[5:4] == SLOT_BEAT);
+
+    kva_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data[slot] <= {SLOT_ROW ? word_row1 : word_row0, ~slot_data[slot][255:16]};
     end
   end
 
@@ -91,13 +107,19 @@ module kva_egress (
   logic       beat_complete;
   logic       beat_available;
   logic       beat_load;
+  logic       head_end;
   logic       head_free;
+  logic       output_free;
 
   // Check that the beat's sixteen words are in
   assign beat_complete = filled[read_head][6:4] > {1'b0, read_beat[1:0]};
   assign beat_available = (queue_fill != 3'd0) && (current_zero || beat_complete);
-  assign beat_load = beat_available && (!egress_valid || egress_ready);
-  assign head_free = beat_load && !current_zero && (read_beat[2:0] == 3'd7);
+
+  // Apply egress_ready last, since it arrives late from the port
+  assign output_free = !egress_valid || egress_ready;
+  assign head_end = beat_available && !current_zero && (read_beat[2:0] == 3'd7);
+  assign beat_load = beat_available && output_free;
+  assign head_free = head_end && output_free;
   assign queue_pop = beat_load && (read_beat == 5'd31);
 
   always_ff @(posedge clk) begin
@@ -113,6 +135,16 @@ module kva_egress (
   end
 
   // Track words per head slot
+  logic [6:0] filled_next [2];
+  logic       head_written [2];
+
+  always_comb begin
+    for (int head = 0; head < 2; head++) begin
+      head_written[head] = word_valid && (write_head == 1'(head));
+      filled_next[head] = filled[head] + {6'd0, head_written[head]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled[0] <= 7'd0;
@@ -120,9 +152,9 @@ module kva_egress (
     end else begin
       for (int head = 0; head < 2; head++) begin
         if (head_free && (read_head == 1'(head))) begin
-          filled[head] <= {6'd0, word_valid && (write_head == 1'(head))};
-        end else if (word_valid && (write_head == 1'(head))) begin
-          filled[head] <= filled[head] + 7'd1;
+          filled[head] <= {6'd0, head_written[head]};
+        end else begin
+          filled[head] <= filled_next[head];
         end
       end
     end
@@ -143,8 +175,10 @@ module kva_egress (
 
   // Output register
   logic [255:0] beat_data;
+  logic [255:0] beat_inverted;
+  logic         beat_clk;
 
-  assign beat_data = slot_data[{read_head, read_beat[2:0]}];
+  assign beat_data = slot_data[{read_head, read_beat[2:0]}] ^ INVERTED_LANES;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,11 +196,19 @@ module kva_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_load) begin
-      egress_data <= current_zero ? 256'd0 : beat_data;
-    end
+  // Hold the complement of the beat, so the port takes each flop's inverted output
+  kva_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_load),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_inverted <= current_zero ? '1 : ~beat_data;
   end
+
+  assign egress_data = ~beat_inverted;
 
   // Protocol checks
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 module kva_normalize (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         den_valid,
   input  logic [127:0] den_data,
   input  logic         drain_valid,
@@ -20,12 +21,18 @@ module kva_normalize (
 
   // Denominators of the coming drain
   logic [31:0] denominator [4];
+  logic        denominator_clk;
 
-  always_ff @(posedge clk) begin
-    if (den_valid) begin
-      for (int head = 0; head < 4; head++) begin
-        denominator[head] <= den_data[32 * head +: 32];
-      end
+  kva_clock_gate u_denominator_gate (
+    .clk         (clk),
+    .enable      (den_valid),
+    .test_enable (scan_en),
+    .gated_clk   (denominator_clk)
+  );
+
+  always_ff @(posedge denominator_clk) begin
+    for (int head = 0; head < 4; head++) begin
+      denominator[head] <= den_data[32 * head +: 32];
     end
   end
 
@@ -62,12 +69,19 @@ module kva_normalize (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_valid) begin
-      entry_head <= drain_count[7:6];
-      entry_word[0] <= drain_row0;
-      entry_word[1] <= drain_row1;
-    end
+  logic               entry_clk;
+
+  kva_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (drain_valid),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_head <= drain_count[7:6];
+    entry_word[0] <= drain_row0;
+    entry_word[1] <= drain_row1;
   end
 
   // Take magnitudes and select the divisor
@@ -133,10 +147,11 @@ module kva_normalize (
     end
   end
 
+  // Store the remainder complemented, as the first divide stage reads it
   always_ff @(posedge clk) begin
     operand_divisor <= magnitude_divisor << divisor_zeros;
     for (int row = 0; row < ROWS; row++) begin
-      operand_remainder[row] <= {1'b0, magnitude_word[row] << word_zeros[row]};
+      operand_remainder[row] <= ~{1'b0, magnitude_word[row] << word_zeros[row]};
       operand_exponent[row] <= 8'd127 + {3'd0, divisor_zeros} - {3'd0, word_zeros[row]};
       operand_sign[row] <= magnitude_sign[row];
       operand_zero[row] <= (magnitude_word[row] == 32'd0) || (magnitude_divisor == 32'd0);
@@ -144,6 +159,10 @@ module kva_normalize (
   end
 
   // Divide two quotient bits per stage
+  // Odd stages hold the divisor and the passed fields complemented, and even stages the
+  // remainder. The library's flops have an inverted output only, so alternating the stored
+  // polarity lets a stage copy what it passes on without an inverter per bit, and the
+  // subtractions take both operands straight from the inverted outputs.
   logic                     divide_valid [DIVIDE_STAGES + 1];
   logic [31:0]              divide_divisor [DIVIDE_STAGES + 1];
   logic [32:0]              divide_remainder [DIVIDE_STAGES + 1][ROWS];
@@ -164,14 +183,19 @@ module kva_normalize (
   end
 
   for (genvar stage = 0; stage < DIVIDE_STAGES; stage++) begin : g_divide
+    localparam logic INVERTED = (stage % 2) == 1;
+    localparam logic NEXT_INVERTED = !INVERTED;
 
-    logic [33:0] first_difference [ROWS];
-    logic [32:0] middle_remainder [ROWS];
-    logic [33:0] second_difference [ROWS];
-    logic [32:0] final_remainder [ROWS];
-    logic        first_bit [ROWS];
-    logic        second_bit [ROWS];
-    logic [2*stage+1:0] quotient_bits [ROWS];
+    logic [31:0]              divisor;
+    logic [32:0]              remainder [ROWS];
+    logic [QUOTIENT_BITS-1:0] quotient [ROWS];
+    logic [33:0]              first_difference [ROWS];
+    logic [32:0]              middle_remainder [ROWS];
+    logic [33:0]              second_difference [ROWS];
+    logic [32:0]              final_remainder [ROWS];
+    logic                     first_bit [ROWS];
+    logic                     second_bit [ROWS];
+    logic [2*stage+1:0]       quotient_bits [ROWS];
 
     // Keep only the quotient bits found so far
     for (genvar row = 0; row < ROWS; row++) begin : g_quotient
@@ -181,11 +205,14 @@ module kva_normalize (
     // Subtract the divisor where it fits, then double the remainder
     // The borrow of the subtraction decides the quotient bit.
     always_comb begin
+      divisor = divide_divisor[stage] ^ {32{INVERTED}};
       for (int row = 0; row < ROWS; row++) begin
-        first_difference[row] = {1'b0, divide_remainder[stage][row]} - {2'b00, divide_divisor[stage]};
+        remainder[row] = divide_remainder[stage][row] ^ {33{NEXT_INVERTED}};
+        quotient[row] = divide_quotient[stage][row] ^ {QUOTIENT_BITS{INVERTED}};
+        first_difference[row] = {1'b0, remainder[row]} - {2'b00, divisor};
         first_bit[row] = !first_difference[row][33];
-        middle_remainder[row] = (first_bit[row] ? first_difference[row][32:0] : divide_remainder[stage][row]) << 1;
-        second_difference[row] = {1'b0, middle_remainder[row]} - {2'b00, divide_divisor[stage]};
+        middle_remainder[row] = (first_bit[row] ? first_difference[row][32:0] : remainder[row]) << 1;
+        second_difference[row] = {1'b0, middle_remainder[row]} - {2'b00, divisor};
         second_bit[row] = !second_difference[row][33];
         final_remainder[row] = (second_bit[row] ? second_difference[row][32:0] : middle_remainder[row]) << 1;
       end
@@ -200,13 +227,13 @@ module kva_normalize (
     end
 
     always_ff @(posedge clk) begin
-      divide_divisor[stage + 1] <= divide_divisor[stage];
+      divide_divisor[stage + 1] <= ~divide_divisor[stage];
       for (int row = 0; row < ROWS; row++) begin
-        divide_remainder[stage + 1][row] <= final_remainder[row];
-        quotient_bits[row] <= (2 * stage + 2)'({divide_quotient[stage][row], first_bit[row], second_bit[row]});
-        divide_exponent[stage + 1][row] <= divide_exponent[stage][row];
-        divide_sign[stage + 1][row] <= divide_sign[stage][row];
-        divide_zero[stage + 1][row] <= divide_zero[stage][row];
+        divide_remainder[stage + 1][row] <= final_remainder[row] ^ {33{INVERTED}};
+        quotient_bits[row] <= (2 * stage + 2)'({quotient[row], first_bit[row], second_bit[row]} ^ {(QUOTIENT_BITS + 2){NEXT_INVERTED}});
+        divide_exponent[stage + 1][row] <= ~divide_exponent[stage][row];
+        divide_sign[stage + 1][row] <= !divide_sign[stage][row];
+        divide_zero[stage + 1][row] <= !divide_zero[stage][row];
       end
     end
 
@@ -215,7 +242,13 @@ module kva_normalize (
   // Round once to BF16
   // The quotient has ten bits from 2^0 down to 2^-9, with the remainder as
   // sticky. A leading zero means the ratio was below one.
+  localparam logic LAST_INVERTED = (DIVIDE_STAGES % 2) == 1;
+
   logic [QUOTIENT_BITS-1:0] quotient [ROWS];
+  logic [32:0]              remainder [ROWS];
+  logic [7:0]               quotient_exponent [ROWS];
+  logic                     quotient_sign [ROWS];
+  logic                     quotient_zero [ROWS];
   logic [7:0]               significand [ROWS];
   logic                     guard [ROWS];
   logic                     sticky [ROWS];
@@ -225,25 +258,29 @@ module kva_normalize (
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      quotient[row] = divide_quotient[DIVIDE_STAGES][row];
+      quotient[row] = divide_quotient[DIVIDE_STAGES][row] ^ {QUOTIENT_BITS{LAST_INVERTED}};
+      remainder[row] = divide_remainder[DIVIDE_STAGES][row] ^ {33{!LAST_INVERTED}};
+      quotient_exponent[row] = divide_exponent[DIVIDE_STAGES][row] ^ {8{LAST_INVERTED}};
+      quotient_sign[row] = divide_sign[DIVIDE_STAGES][row] ^ LAST_INVERTED;
+      quotient_zero[row] = divide_zero[DIVIDE_STAGES][row] ^ LAST_INVERTED;
       if (quotient[row][9]) begin
         significand[row] = quotient[row][9:2];
         guard[row] = quotient[row][1];
-        sticky[row] = quotient[row][0] || (divide_remainder[DIVIDE_STAGES][row] != 33'd0);
-        exponent[row] = divide_exponent[DIVIDE_STAGES][row];
+        sticky[row] = quotient[row][0] || (remainder[row] != 33'd0);
+        exponent[row] = quotient_exponent[row];
       end else begin
         significand[row] = quotient[row][8:1];
         guard[row] = quotient[row][0];
-        sticky[row] = divide_remainder[DIVIDE_STAGES][row] != 33'd0;
-        exponent[row] = divide_exponent[DIVIDE_STAGES][row] - 8'd1;
+        sticky[row] = remainder[row] != 33'd0;
+        exponent[row] = quotient_exponent[row] - 8'd1;
       end
       rounded[row] = {1'b0, significand[row]} + {8'd0, guard[row] && (sticky[row] || significand[row][0])};
       if (rounded[row][8]) begin
-        result[row] = {divide_sign[DIVIDE_STAGES][row], exponent[row] + 8'd1, 7'd0};
+        result[row] = {quotient_sign[row], exponent[row] + 8'd1, 7'd0};
       end else begin
-        result[row] = {divide_sign[DIVIDE_STAGES][row], exponent[row], rounded[row][6:0]};
+        result[row] = {quotient_sign[row], exponent[row], rounded[row][6:0]};
       end
-      if (divide_zero[DIVIDE_STAGES][row]) begin
+      if (quotient_zero[row]) begin
         result[row] = 16'd0;
       end
     end
@@ -257,11 +294,23 @@ module kva_normalize (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (divide_valid[DIVIDE_STAGES]) begin
-      word_row0 <= result[0];
-      word_row1 <= result[1];
-    end
+  // Hold the complement of the words, so the ports take each flop's inverted output
+  logic [15:0] word_inverted [ROWS];
+  logic        word_clk;
+
+  kva_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (divide_valid[DIVIDE_STAGES]),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_inverted[0] <= ~result[0];
+    word_inverted[1] <= ~result[1];
   end
+
+  assign word_row0 = ~word_inverted[0];
+  assign word_row1 = ~word_inverted[1];
 
 endmodule
