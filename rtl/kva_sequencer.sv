@@ -401,6 +401,7 @@ module kva_sequencer (
 
   // issue key waves and hold the next header
   logic [5:0] query_hold;
+  logic       sequence_begin;
 
   assign header_allowed = !key_active && (query_hold == 6'd0);
 
@@ -409,9 +410,9 @@ module kva_sequencer (
       key_active <= 1'b0;
       key_issued <= 16'd0;
       query_hold <= 6'd0;
-      seq_begin <= 1'b0;
+      sequence_begin <= 1'b0;
     end else begin
-      seq_begin <= key_go && (key_issued == 16'd0);
+      sequence_begin <= key_go && (key_issued == 16'd0);
       if (header_valid) begin
         key_active <= 1'b1;
         key_issued <= 16'd0;
@@ -436,7 +437,23 @@ module kva_sequencer (
     end
   end
 
-  assign seq_count = key_count;
+  // Carry the sequence start and count to the softmax over two register stages, which the
+  // floorplan spreads along the spine channel. The softmax queues the count, and the first score
+  // of the sequence reaches it some 60 cycles after this. The stages need no reset of their own,
+  // because the core reset lasts longer than they take to fill from sequence_begin, so no reset
+  // wire has to cross the die to them.
+  logic        begin_travel [2];
+  logic [15:0] count_travel [2];
+
+  always_ff @(posedge clk) begin
+    begin_travel[0] <= sequence_begin;
+    begin_travel[1] <= begin_travel[0];
+    count_travel[0] <= key_count;
+    count_travel[1] <= count_travel[0];
+  end
+
+  assign seq_begin = begin_travel[1];
+  assign seq_count = count_travel[1];
 
   // issue value waves
   always_ff @(posedge clk) begin
@@ -481,6 +498,7 @@ module kva_sequencer (
   // cycles into the head's period, and positions 6 and 7 fall into the next period.
   logic drain_start;
   logic period_start;
+  logic drain_issue;
 
   assign drain_start = value_done && !drain_running && (drain_wait == 6'd0);
   assign period_start = drain_running && (drain_cycle == 6'd0);
@@ -494,9 +512,9 @@ module kva_sequencer (
       drain_heads <= 3'd0;
       drain_current_valid <= 1'b0;
       drain_previous_valid <= 1'b0;
-      head_issue <= 1'b0;
+      drain_issue <= 1'b0;
     end else begin
-      head_issue <= 1'b0;
+      drain_issue <= 1'b0;
       if (value_go && (value_issued + 16'd1 == value_count)) begin
         drain_wait <= 6'(DRAIN_DELAY);
       end else if (drain_wait != 6'd0) begin
@@ -517,7 +535,7 @@ module kva_sequencer (
             drain_current_valid <= 1'b1;
             drain_current_head <= drain_heads[1:0];
             drain_heads <= drain_heads + 3'd1;
-            head_issue <= 1'b1;
+            drain_issue <= 1'b1;
           end else begin
             drain_current_valid <= 1'b0;
           end
@@ -528,6 +546,18 @@ module kva_sequencer (
       end
     end
   end
+
+  // Carry the head credit to the output buffer over two register stages along the spine channel,
+  // with no reset, like the sequence start. The next head is chosen 64 cycles later, and the
+  // head's first word arrives long after, so the buffer counts the credit in time for both.
+  logic issue_travel [2];
+
+  always_ff @(posedge clk) begin
+    issue_travel[0] <= drain_issue;
+    issue_travel[1] <= issue_travel[0];
+  end
+
+  assign head_issue = issue_travel[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -15,7 +15,10 @@ set db [ord::get_db]
 # Sum the cell area of each region, each flop at its scan twin's area
 set units {}
 foreach {module path} [read [open $build/synth_modules.txt]] {
-  dict set units $path [expr {$module in {kva_softmax kva_normalize kva_egress} ? "east" : $module eq "kva_spine" ? "spine" : "west"}]
+  set place west
+  if {$module in {kva_softmax kva_normalize kva_egress} || $path eq "u_egress_reset_sync"} { set place east }
+  if {$module eq "kva_spine"} { set place spine }
+  dict set units $path $place
 }
 set area [dict create west 0.0 spine 0.0 east 0.0]
 foreach inst [$block getInsts] {
@@ -122,37 +125,120 @@ progress "floorplan: tiles and SRAMs placed"
 # Swap the flops for scan flops
 progress "floorplan: [swap_scan_flops] flops swapped for scan flops"
 
-# Hold each unit to its region: the spine in the channel, the input side west and the output side east
-proc unit_region {name box paths} {
+# Hold the cells that match a pattern to a region of one or more boxes, and up to some levels of
+# the gates that feed only them or that they alone drive; a cell already held elsewhere stays there
+proc hold_region {name boxes pattern {levels 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+  }
   set group [odb::dbGroup_create $region $name]
-  set count 0
+  set members {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set inst_name [string map {\\ {}} [$inst getName]]
-    foreach path $paths {
-      if {[string first "$path." $inst_name] == 0} {
-        $group addInst $inst
-        incr count
-        break
-      }
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      lappend members $inst
     }
   }
-  progress "floorplan: $count cells of [llength $paths] units held in the $name region"
+  if {![llength $members]} { error "no cell matches $pattern for the $name region" }
+  set count [llength $members]
+
+  # Add the gates whose every load is in the region, and the inverters and buffers on its outputs
+  for {set level 0} {$level < $levels && [llength $members]} {incr level} {
+    set added {}
+    foreach inst $members {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL"} {
+          foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {![$load isInputSignal] || [$cell getGroup] ne "NULL" || [[$cell getMaster] isBlock]} continue
+            if {[llength [lsearch -all -inline -not [lmap pin [$cell getITerms] { $pin isInputSignal }] 0]] == 1} {
+              $group addInst $cell
+              lappend added $cell
+            }
+          }
+        }
+        if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach source [$net getITerms] {
+          if {![$source isOutputSignal]} continue
+          set driver [$source getInst]
+          if {[$driver getGroup] ne "NULL" || [[$driver getMaster] isBlock] || [string match SDF* [[$driver getMaster] getName]]} continue
+          set inside 1
+          foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [[$load getInst] getGroup] ne $group} { set inside 0 }
+          }
+          if {$inside && [llength [$net getBTerms]] == 0} {
+            $group addInst $driver
+            lappend added $driver
+          }
+        }
+      }
+    }
+    set members $added
+    incr count [llength $added]
+  }
+  progress "floorplan: $count cells held in the $name region"
 }
+
+# Return the pattern of the cells of some units
+proc unit_pattern {paths} {
+  return "^([join [lmap path $paths { string map {\[ \\\[ \] \\\] . \\.} $path }] |])\\."
+}
+
+# Return the cell area of the cells that match a pattern
+proc pattern_area {pattern} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  return $area
+}
+
+# Hold the first two stages of both spines at the west end of the channel, at 52%
 set core_top [expr {$margin_y + $core_height}]
 set row_end [expr {$row_x + $row_length}]
 set spine_bottom [expr {$margin_y + $tile_height}]
-unit_region west [list $margin_x $margin_y [expr {$row_x - $channel}] $core_top] \
-  [dict keys [dict filter $units value west]]
-unit_region spine [list [expr {$row_x - 20}] $spine_bottom $row_end [expr {$spine_bottom + $spine_height}]] \
-  [dict keys [dict filter $units value spine]]
-unit_region east [list [expr {$row_end + $channel}] $margin_y [expr {$margin_x + $core_width}] $core_top] \
-  [dict keys [dict filter $units value east]]
+set spine_top [expr {$spine_bottom + $spine_height}]
+set head_cells {^gen_spine\[\d\]\.u_spine\.stage_\w+\[[01]\]}
+set head_end [expr {$row_x + $site_width * ceil([pattern_area $head_cells] / 0.52 / $spine_height / $site_width)}]
+hold_region spine_head [list [list [expr {$row_x - 20}] $spine_bottom $head_end $spine_top]] $head_cells 1
+
+# Place the registers that cross the die at a third and two thirds of the way from the spine head to
+# the east region, so that no stretch is longer than about 300 um: the softmax's two result stages
+# and the stages of the sequence start, the head credit and the message room. The denominators
+# stay east with the normalizer.
+set span [expr {$row_end + $channel - $row_x}]
+set east_third {^(u_softmax\.travel_(prob|shift)|u_sequencer\.(begin|count|issue)_travel\[1\]|room_travel\[0\])}
+set west_third {^(u_softmax\.prob_(data|shift|valid)|u_sequencer\.(begin|count|issue)_travel\[0\]|room_travel\[1\])}
+
+# Place the reset pipeline, the core reset register and the message count in the middle, which
+# halves the reach of the resets and of the message handshakes
+set middle_cells {^(reset_pipe|core_rst_n|u_sequencer\.messages)}
+set points [list west_third [expr {$row_x + $span / 3}] $west_third \
+                 middle [expr {$row_x + $span / 2}] $middle_cells \
+                 east_third [expr {$row_x + 2 * $span / 3}] $east_third]
+set spine_boxes {}
+set spine_start $head_end
+foreach {name x pattern} $points {
+  set half [expr {$site_width * ceil(max(5.4, [pattern_area $pattern] / 0.30 / $spine_height / 2) / $site_width)}]
+  hold_region $name [list [list [expr {$x - $half}] $spine_bottom [expr {$x + $half}] $spine_top]] $pattern 6
+  lappend spine_boxes [list $spine_start $spine_bottom [expr {$x - $half}] $spine_top]
+  set spine_start [expr {$x + $half}]
+}
+lappend spine_boxes [list $spine_start $spine_bottom $row_end $spine_top]
+
+# Hold each unit to its region: the spine in the channel, the input side west and the output side east
+hold_region west [list [list $margin_x $margin_y [expr {$row_x - $channel}] $core_top]] \
+  [unit_pattern [dict keys [dict filter $units value west]]]
+hold_region spine $spine_boxes [unit_pattern [dict keys [dict filter $units value spine]]]
+hold_region east [list [list [expr {$row_end + $channel}] $margin_y [expr {$margin_x + $core_width}] $core_top]] \
+  [unit_pattern [dict keys [dict filter $units value east]]]
 
 # Place taps and end caps, cutting rows around the macros, and out of the channels between tiles whole
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
