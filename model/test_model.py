@@ -350,7 +350,7 @@ class Accumulators(unittest.TestCase):
         self.assertEqual(model.normalize(model.ACC_MIN, 1), 0xCF00)
 
 
-# Block stream helpers
+# Block stream builders
 
 def header(count, extra=0):
     return (1, count | (extra << 16))
