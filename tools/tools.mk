@@ -26,6 +26,18 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash 
 # Equivalence of a netlist with the RTL: level, netlist, stages, folder, sources
 run_equiv = tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 
+# Simulation in four states: file list, top, log
+# The kit's cell models carry only zero delays and timing checks, so their specify blocks are off.
+SIM_THREADS := 4
+run_sim = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) -nospecify > $(3) 2>&1 \
+	&& status=0 || status=$$?; \
+	grep -E '^(PASS|FAIL|[a-z-]+:) ' $(3) || true; \
+	if [ $$status -ne 0 ]; then \
+	  grep -A1 -m4 '^ERROR' $(3) || true; \
+	  echo "simulator: exit $$status with $$(grep -c '^ERROR' $(3)) errors, log in $(3)"; \
+	fi; \
+	[ $$status -eq 0 ]
+
 # Stop at once if a tool is missing
 .PHONY: tools-check
 tools-check:
