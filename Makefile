@@ -191,8 +191,61 @@ ifeq ($(MAKECMDGOALS),ci)
 MAKEFLAGS += --keep-going
 endif
 .PHONY: ci
-ci: tools-check signoff-sources place-kva_tile equiv-kva_tile check-floorplan-fails check-floorplan early-kva_tile early-fantail_kva
+ci: tools-check signoff-sources place-kva_tile equiv-kva_tile check-floorplan-fails check-floorplan early-kva_tile early-fantail_kva scan-flush-kva_tile scan-flush-kva_tile-fails xcheck-kva_tile xcheck-kva_tile-fails xcheck-fantail_kva xcheck-fantail_kva-fails
 
 # Remove the layout builds of both levels
 clean:
 	rm -rf $(TILE) $(TOP)
+
+# Scan shift simulation of the tile's final netlist, and reset X checks of the RTL at both levels
+# These read the tile's existing layout netlist and never rebuild it.
+.PHONY: scan-flush-kva_tile scan-flush-kva_tile-fails xcheck-kva_tile xcheck-kva_tile-fails
+.PHONY: xcheck-fantail_kva xcheck-fantail_kva-fails
+OWN_CHECKS := build/own_checks
+CELL_MODELS := $(PLATFORM)/verilog/stdcell
+KIT_CELLS = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)
+
+# Trace the chains of a netlist, then shift through them in the simulator: netlist, folder
+scan_flush = test -f $(1) || { echo "scan-flush: $(1) is missing"; exit 1; }; \
+	mkdir -p $(2); status=0; \
+	python3 scripts/scan_flush/trace_chains.py --netlist $(1) --chains 3 --plusargs $(2)/expected.f || status=1; \
+	python3 scripts/scan_flush/cell_models.py --kit $(CELL_MODELS) --out $(2)/cells $(1); \
+	{ cat $(2)/cells/cells.f; echo $(1); echo tb/kva_tile_scan_tb.sv; cat $(2)/expected.f; } > $(2)/sim.f; \
+	echo "scan-flush: shifting through $(1) in the simulator"; \
+	$(call run_sim,$(2)/sim.f,kva_tile_scan_tb,$(2)/sim.log) || status=1; \
+	exit $$status
+
+scan-flush-kva_tile:
+	@$(call scan_flush,$(TILE)/final.v,$(OWN_CHECKS)/scan_flush)
+	@echo "scan-flush-kva_tile: every chain of $(TILE)/final.v shifts"
+
+scan-flush-kva_tile-fails:
+	@mkdir -p $(OWN_CHECKS)/scan_flush_cut
+	@python3 tests/cases/scan_cut.py $(TILE)/final.v $(OWN_CHECKS)/scan_flush_cut/final.v
+	@( $(call scan_flush,$(OWN_CHECKS)/scan_flush_cut/final.v,$(OWN_CHECKS)/scan_flush_cut) ) && status=0 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL chain' $(OWN_CHECKS)/scan_flush_cut/sim.log; then \
+	  echo "scan-flush-kva_tile-fails: the simulation passed a cut chain"; exit 1; \
+	fi; \
+	echo "scan-flush-kva_tile-fails: the cut chain was caught"
+
+# Run a level's RTL from X through reset and check its control outputs: level, source list file, folder
+xcheck = mkdir -p $(3); \
+	{ printf '%s\n' $(KIT_CELLS); cat $(2); printf '%s\n' $(XCHECK_$(1)); } > $(3)/sim.f; \
+	echo "xcheck: $(1) RTL from X through reset in the simulator"; \
+	$(call run_sim,$(3)/sim.f,$(1)_xcheck_tb,$(3)/sim.log)
+XCHECK_kva_tile := tb/kva_tile_xcheck_tb.sv
+XCHECK_fantail_kva := tb/models/fakeram_256x64.v tb/fantail_kva_xcheck_tb.sv
+
+xcheck-kva_tile xcheck-fantail_kva: xcheck-%:
+	@mkdir -p $(OWN_CHECKS)/xcheck_$*
+	@printf '%s\n' $(call design_files,$*) > $(OWN_CHECKS)/xcheck_$*/rtl.f
+	@$(call xcheck,$*,$(OWN_CHECKS)/xcheck_$*/rtl.f,$(OWN_CHECKS)/xcheck_$*)
+	@echo "xcheck-$*: every control output is known from the end of reset on"
+
+xcheck-kva_tile-fails xcheck-fantail_kva-fails: xcheck-%-fails:
+	@python3 tests/cases/reset_removed.py $* $(OWN_CHECKS)/xcheck_$*_bad $(call design_files,$*)
+	@( $(call xcheck,$*,$(OWN_CHECKS)/xcheck_$*_bad/rtl.f,$(OWN_CHECKS)/xcheck_$*_bad) ) && status=0 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL ' $(OWN_CHECKS)/xcheck_$*_bad/sim.log; then \
+	  echo "xcheck-$*-fails: the check passed RTL with a reset removed"; exit 1; \
+	fi; \
+	echo "xcheck-$*-fails: the removed reset was caught"

@@ -180,6 +180,12 @@ module kva_spine (
         key_recent <= {key_recent[2:0], key_wave_select};
         qk_recent <= {qk_recent[6:0], tile_start_qk[position]};
         pv_recent <= tile_value_select[position] ? 4'd0 : {pv_recent[2:0], tile_start_pv[position]};
+      end
+    end
+
+    // Check only once reset is known high, since an unknown reset takes the branch above too.
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
         key_window: assert (!tile_start_qk[position] || ((key_recent != 4'd0) && ((key_recent & (key_recent - 4'd1)) == 4'd0)));
         key_orphan: assert (!key_recent[3] || (qk_recent[2:0] != 3'd0) || tile_start_qk[position]);
         value_window: assert (!tile_value_select[position] || tile_start_pv[position] || (pv_recent[2:0] != 3'd0));
