@@ -175,30 +175,50 @@ four of them:
      - Drives
    * - ``u_reset_sync``
      - ``rst_n``
-     - The reset pipeline and the core reset register.
+     - The reset pipeline and the root of the core reset.
    * - ``u_ingress_reset_sync``
      - ``rst_n``
-     - The gates on ``ingress_ready`` and on the ingress valid, beside the
-       ingress port.
+     - The gates on ``ingress_ready`` and on the ingress valid, at the west
+       end of the die.
    * - ``u_egress_reset_sync``
      - ``rst_n``
-     - The gates on ``egress_valid`` and on the egress ready, beside the
-       egress port.
+     - The gates on ``egress_valid`` and on the egress ready, at the east end
+       of the die.
    * - ``u_axi_reset_sync``
      - ``axi_rst_n``
      - The register block and the gates on the AXI ready and valid outputs.
 
-Each port has its own synchronizer beside it, so the gate that closes the port
-needs no wire across the die. The synchronizer output falls as soon as its pin
-falls, so no transfer happens at the edge at which a reset is asserted.
+Each stream port has its own synchronizer at its end of the die, so the gate
+that closes the port needs no wire across the die. The synchronizer output
+falls as soon as its pin falls, so no transfer happens at the edge at which a
+reset is asserted.
 
 Core reset
 ----------
 
-The core's own logic is reset by ``core_rst_n``, a register fed by the
-synchronizer output ANDed with every stage of the reset pipeline. Its wide
-fan-out therefore hangs off a plain flop. It asserts one edge after the
-synchronizer, while the port gates have already closed the handshakes.
+The core's own logic is reset by a small tree of registers, so no flop drives
+a reset across the whole die. Its root ``core_rst_n`` is fed by the
+synchronizer output ANDed with the first three stages of the reset pipeline.
+It drives one leaf for each region, and every unit takes its reset from the
+leaf of its region:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Leaf
+     - Resets
+   * - ``west_rst_n``
+     - The ingress, the page and scale buffers, the sequencer and the clk side
+       of the register block.
+   * - ``spine_rst_n``
+     - Both spines.
+   * - ``east_rst_n``
+     - The softmax, the normalizer, the egress and the row-end registers.
+
+All leaves have the same depth, so every unit leaves reset at the same edge.
+The leaves assert two edges after the synchronizer, while the port gates have
+already closed the handshakes.
 
 The synchronized reset also feeds ``RESET_PIPE_STAGES`` = 4 flops in the spine
 channel, whose last stage drives every tile's ``rst_n`` pin. Because the core
@@ -223,8 +243,11 @@ rises, the reset takes effect as follows.
    * - Reset pipeline stage 0
      - edge 1
      - 3
-   * - ``core_rst_n``
+   * - ``core_rst_n`` (root)
      - edge 1
+     - 6
+   * - Core reset leaves
+     - edge 2
      - 7
    * - Tile ``rst_n`` pin (pipeline stage 3)
      - edge 1
@@ -271,7 +294,8 @@ on ``scan_mode`` could not cut it.
 
 With ``scan_mode`` at 1 the reset pins drive the reset nets directly in both
 directions. During shift you must hold both reset pins high. The reset pipeline
-to the tiles and ``core_rst_n`` consist of scan flops and shift with the chains.
+to the tiles and the core reset's root and leaves consist of scan flops and
+shift with the chains.
 Because the tile and core resets are synchronous and act on the functional data
 inputs, the shifted values never disturb the chains. The clock gates are forced
 on through ``scan_en``. During capture (``scan_en`` at 0) the reset pins act
@@ -1050,6 +1074,14 @@ SRAMs, the dequantizer, the key-scale banks, the sequencer and the register
 block. The spine channel holds the spines and the reset pipeline. The east
 region holds the softmax, the normalizer and the egress, next to the row ends.
 Each unit is held to its region.
+
+Inside the spine channel, each spine stage of both rows is held under the tile
+that it feeds. The register stages of the signals that cross the die stand a
+third and two thirds of the way along the channel, so that no stretch is much
+longer than 300 um. The core reset's synchronizer, root and spine leaf and the
+stage of the events bound for the register block stand in the middle, below
+the reset pin. The ingress port's synchronizer and the west leaf stand at the
+channel's west end, and the east leaf at two thirds.
 
 .. list-table::
    :header-rows: 1

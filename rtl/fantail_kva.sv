@@ -87,6 +87,9 @@ module fantail_kva (
   // one-cycle pulse on rst_n resets the whole block.
   logic [RESET_PIPE_STAGES-1:0] reset_pipe;
   logic                         core_rst_n;
+  logic                         west_rst_n;
+  logic                         spine_rst_n;
+  logic                         east_rst_n;
   logic                         tile_rst_n;
 
   always_ff @(posedge clk) begin
@@ -97,10 +100,18 @@ module fantail_kva (
     end
   end
 
-  // Register the core reset, so its wide fan-out hangs off a plain flop. It asserts one edge after
-  // the synchronizer, and the handshakes below are closed by the synchronizer itself meanwhile.
+  // Register the core reset, so its wide fan-out hangs off plain flops. The root takes every
+  // pipeline stage but the last, because the leaves below add one edge and must release at the
+  // same edge as the tiles' internal reset. The port gates close the handshakes meanwhile.
   always_ff @(posedge clk) begin
-    core_rst_n <= clk_reset_sync && (&reset_pipe);
+    core_rst_n <= clk_reset_sync && (&reset_pipe[RESET_PIPE_STAGES-2:0]);
+  end
+
+  // Give each region its own leaf of the core reset, so no flop drives a reset across the die.
+  always_ff @(posedge clk) begin
+    west_rst_n <= core_rst_n;
+    spine_rst_n <= core_rst_n;
+    east_rst_n <= core_rst_n;
   end
 
   assign tile_rst_n = reset_pipe[RESET_PIPE_STAGES-1];
@@ -141,7 +152,7 @@ module fantail_kva (
     .s_axi_rdata        (s_axi_rdata),
     .s_axi_rresp        (s_axi_rresp),
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (west_rst_n),
     .cfg_enable         (cfg_enable),
     .cfg_token_limit    (cfg_token_limit),
     .event_bad_header   (event_bad_header),
@@ -189,20 +200,27 @@ module fantail_kva (
   logic         message_push;
   logic         message_zero;
 
-  // Carry the output buffer's room to the ingress over two register stages, which the floorplan
-  // spreads along the spine channel. Headers are at least 65 beats apart, so the ingress never
-  // takes a header on a stale room. The stages have no reset, because the buffer shows room
-  // throughout the core reset, which outlasts them.
+  // Carry the message pushes to the egress and the output buffer's room back to the ingress over
+  // two register stages each, which the floorplan spreads along the spine channel. The room seen
+  // by the ingress is thus four cycles old, which is harmless because headers are at least 65
+  // beats apart. The stages have no reset, because the ingress clears its push in reset, the
+  // buffer shows room throughout the core reset, and that reset outlasts them.
+  logic push_travel [2];
+  logic zero_travel [2];
   logic room_travel [2];
 
   always_ff @(posedge clk) begin
+    push_travel[0] <= message_push;
+    push_travel[1] <= push_travel[0];
+    zero_travel[0] <= message_zero;
+    zero_travel[1] <= zero_travel[0];
     room_travel[0] <= message_room;
     room_travel[1] <= room_travel[0];
   end
 
   kva_ingress u_ingress (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (west_rst_n),
     .ingress_valid       (ingress_valid && ingress_reset_sync),
     .ingress_first       (ingress_first),
     .ingress_data        (ingress_data),
@@ -264,7 +282,7 @@ module fantail_kva (
 
   kva_page_buffer u_page_buffer (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (west_rst_n),
     .scan_en             (scan_en),
     .write_valid         (page_write),
     .write_value         (page_value),
@@ -287,7 +305,7 @@ module fantail_kva (
 
   kva_scale_buffer u_scale_buffer (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (west_rst_n),
     .scan_en      (scan_en),
     .write_valid  (scale_write),
     .write_slot   (scale_slot),
@@ -346,7 +364,7 @@ module fantail_kva (
 
   kva_sequencer u_sequencer (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (west_rst_n),
     .scan_en             (scan_en),
     .header_valid        (header_valid),
     .header_count        (header_count),
@@ -390,7 +408,7 @@ module fantail_kva (
 
   // check that query beats and key waves never share the key slot
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (west_rst_n) begin
       query_slot_conflict: assert (!(query_valid && (head_key_select != 8'd0)));
     end
   end
@@ -436,7 +454,7 @@ module fantail_kva (
 
     kva_spine u_spine (
       .clk               (clk),
-      .rst_n             (core_rst_n),
+      .rst_n             (spine_rst_n),
       .key_data          (row_key_data),
       .key_select        (row_key_select),
       .key_query         (row_query),
@@ -983,7 +1001,7 @@ module fantail_kva (
   logic [31:0] row_data [2];
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!east_rst_n) begin
       row_valid[0] <= 1'b0;
       row_valid[1] <= 1'b0;
     end else begin
@@ -1003,7 +1021,7 @@ module fantail_kva (
 
   // check that the rows stay in lockstep
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (east_rst_n) begin
       row_lockstep: assert ((row_valid[0] == row_valid[1]) && (!row_valid[0] || (row_drain[0] == row_drain[1])));
     end
   end
@@ -1014,7 +1032,7 @@ module fantail_kva (
 
   kva_softmax u_softmax (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (east_rst_n),
     .seq_begin   (seq_begin),
     .seq_count   (seq_count),
     .score_valid (row_valid[0] && !row_drain[0]),
@@ -1028,13 +1046,14 @@ module fantail_kva (
   );
 
   // normalizer
+  logic        saturated_event;
   logic        word_valid;
   logic [15:0] word_row0;
   logic [15:0] word_row1;
 
   kva_normalize u_normalize (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (east_rst_n),
     .scan_en     (scan_en),
     .den_valid   (den_valid),
     .den_data    (den_data),
@@ -1045,31 +1064,46 @@ module fantail_kva (
     .word_valid  (word_valid),
     .word_row0   (word_row0),
     .word_row1   (word_row1),
-    .saturated   (event_saturated)
+    .saturated   (saturated_event)
   );
 
   // egress
   logic egress_valid_core;
+  logic done_event;
 
   kva_egress u_egress (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (east_rst_n),
     .scan_en      (scan_en),
     .word_valid   (word_valid),
     .word_row0    (word_row0),
     .word_row1    (word_row1),
     .head_room    (head_room),
     .head_issue   (head_issue),
-    .message_push (message_push),
-    .message_zero (message_zero),
+    .message_push (push_travel[1]),
+    .message_zero (zero_travel[1]),
     .message_room (message_room),
     .egress_valid (egress_valid_core),
     .egress_last  (egress_last),
     .egress_ready (egress_ready && egress_reset_sync),
     .egress_data  (egress_data),
-    .message_done (message_done)
+    .message_done (done_event)
   );
 
   assign egress_valid = egress_valid_core && egress_reset_sync;
+
+  // Carry the saturation and message events west over a register stage in the middle of the spine
+  // channel. Both are pulses that the register block and the message count take one cycle later.
+  // The stage has no reset, because its sources are reset and the core reset outlasts it.
+  logic saturated_travel;
+  logic done_travel;
+
+  always_ff @(posedge clk) begin
+    saturated_travel <= saturated_event;
+    done_travel <= done_event;
+  end
+
+  assign event_saturated = saturated_travel;
+  assign message_done = done_travel;
 
 endmodule

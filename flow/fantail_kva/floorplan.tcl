@@ -200,38 +200,60 @@ proc pattern_area {pattern} {
   return $area
 }
 
-# Hold the first two stages of both spines at the west end of the channel, at 52%
+# Hold the first two stages of both spines at the west end of the channel, at 52%, with the
+# ingress port's reset synchronizer and the west leaf of the core reset beside them
 set core_top [expr {$margin_y + $core_height}]
 set row_end [expr {$row_x + $row_length}]
 set spine_bottom [expr {$margin_y + $tile_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
-set head_cells {^gen_spine\[\d\]\.u_spine\.stage_\w+\[[01]\]}
+set head_cells {^(gen_spine\[\d\]\.u_spine\.stage_\w+\[[01]\]|u_ingress_reset_sync\.|west_rst_n)}
 set head_end [expr {$row_x + $site_width * ceil([pattern_area $head_cells] / 0.52 / $spine_height / $site_width)}]
 hold_region spine_head [list [list [expr {$row_x - 20}] $spine_bottom $head_end $spine_top]] $head_cells 1
 
 # Place the registers that cross the die at a third and two thirds of the way from the spine head to
 # the east region, so that no stretch is longer than about 300 um: the softmax's two result stages
-# and the stages of the sequence start, the head credit and the message room. The denominators
-# stay east with the normalizer.
+# and the stages of the sequence start, the head credit, the message push and the message room.
+# The denominators stay east with the normalizer. The east leaf of the core reset stands at two
+# thirds, between the softmax's result stages and the east region.
 set span [expr {$row_end + $channel - $row_x}]
-set east_third {^(u_softmax\.travel_(prob|shift)|u_sequencer\.(begin|count|issue)_travel\[1\]|room_travel\[0\])}
-set west_third {^(u_softmax\.prob_(data|shift|valid)|u_sequencer\.(begin|count|issue)_travel\[0\]|room_travel\[1\])}
+set east_third {^(u_softmax\.travel_(prob|shift)|u_sequencer\.(begin|count|issue)_travel\[1\]|(push|zero)_travel\[1\]|room_travel\[0\]|east_rst_n)}
+set west_third {^(u_softmax\.prob_(data|shift|valid)|u_sequencer\.(begin|count|issue)_travel\[0\]|(push|zero)_travel\[0\]|room_travel\[1\])}
 
-# Place the reset pipeline, the core reset register and the message count in the middle, which
-# halves the reach of the resets and of the message handshakes
-set middle_cells {^(reset_pipe|core_rst_n|u_sequencer\.messages)}
+# Place the core's reset synchronizer, pipeline, root and spine leaf in the middle below the reset
+# pin, and the stage of the events that travel west to the register block
+set middle_cells {^(u_reset_sync\.|reset_pipe|core_rst_n|spine_rst_n|saturated_travel|done_travel)}
 set points [list west_third [expr {$row_x + $span / 3}] $west_third \
                  middle [expr {$row_x + $span / 2}] $middle_cells \
                  east_third [expr {$row_x + 2 * $span / 3}] $east_third]
-set spine_boxes {}
-set spine_start $head_end
+set point_spans {}
 foreach {name x pattern} $points {
   set half [expr {$site_width * ceil(max(5.4, [pattern_area $pattern] / 0.30 / $spine_height / 2) / $site_width)}]
   hold_region $name [list [list [expr {$x - $half}] $spine_bottom [expr {$x + $half}] $spine_top]] $pattern 6
-  lappend spine_boxes [list $spine_start $spine_bottom [expr {$x - $half}] $spine_top]
-  set spine_start [expr {$x + $half}]
+  lappend point_spans [list [expr {$x - $half}] [expr {$x + $half}]]
 }
-lappend spine_boxes [list $spine_start $spine_bottom $row_end $spine_top]
+
+# Return the boxes of the spine channel between two x values, around the point regions
+proc channel_boxes {left right} {
+  global point_spans spine_bottom spine_top
+  set boxes {}
+  foreach span $point_spans {
+    lassign $span point_left point_right
+    if {$point_right <= $left || $point_left >= $right} continue
+    if {$point_left > $left} { lappend boxes [list $left $spine_bottom $point_left $spine_top] }
+    set left $point_right
+  }
+  if {$right > $left} { lappend boxes [list $left $spine_bottom $right $spine_top] }
+  return $boxes
+}
+
+# Hold each later spine stage of both rows under the tile that it feeds, so that its wires to the
+# tile pins and to the next stage stay within about one tile pitch
+for {set stage 2} {$stage < 9} {incr stage} {
+  set x [expr {$row_x + ($stage - 1) * ($tile_width + $channel)}]
+  hold_region spine_stage$stage [channel_boxes [expr {max($x, $head_end)}] [expr {$x + $tile_width}]] \
+    [format {^gen_spine\[\d\]\.u_spine\.stage_\w+\[%d\]} $stage] 1
+}
+set spine_boxes [channel_boxes $head_end $row_end]
 
 # Hold each unit to its region: the spine in the channel, the input side west and the output side east
 hold_region west [list [list $margin_x $margin_y [expr {$row_x - $channel}] $core_top]] \

@@ -16,12 +16,13 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 5 -min_distance_in_tracks
 progress "place: pins placed by the cells"
 
 # Place for timing at the slow corner
+set block [ord::get_db_block]
+set before [lmap inst [$block getInsts] { $inst getName }]
 global_placement -timing_driven -density 0.62
 progress "place: global placement done"
 
 # Stitch the top's own chains, on the scan inputs that reach no tile, from and to the south edge:
 # the last one on axi_clk and the others on clk
-set block [ord::get_db_block]
 set own {}
 foreach port [lsort -dictionary [lmap port [get_ports scan_in*] { get_name $port }]] {
   set net [[$block findBTerm $port] getNet]
@@ -34,6 +35,19 @@ set axi_out [string map {scan_in scan_out} $axi_in]
 progress "place: clk chains of [stitch_scan_chains clk $core_ins $core_outs south] flops"
 progress "place: axi_clk chain of [stitch_scan_chains axi_clk [list $axi_in] [list $axi_out] south] flops"
 
+# Move the ports of the top's own chains beside their first and last flops on the south edge, and
+# leave the tile chains' ports where the cells put them
+foreach port [concat $core_ins $axi_in $core_outs $axi_out] {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match scan_in* $port] ? [$iterm isInputSignal] : [$iterm isOutputSignal]} { set flop [$iterm getInst] }
+  }
+  set box [$flop getBBox]
+  place_pin -pin_name $port -layer M5 -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] 0] \
+    -force_to_die_boundary
+}
+progress "place: top chain ports placed by their flops"
+
 # Release the unit regions, which guide global placement only: legalization would keep every
 # other cell, repair buffers too, out of them
 foreach group [$block getGroups] {
@@ -41,6 +55,38 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
+}
+
+# Take out the buffers that timed placement added. Barred from the regions, which cover the
+# spine channel whole, they stood in the strip east of the tiles, and repair built on them
+# chains that ran there and back from the middle of the spine.
+set known [dict create]
+foreach name $before {
+  dict set known $name 1
+}
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $known [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend added [$inst getName]
+  }
+}
+if {[llength $added]} {
+  remove_buffers {*}$added
+}
+progress "place: [llength $added] buffers of timed placement removed"
+
+# Split rst_n below its pin into a branch for each port synchronizer, so that repair buffers each
+# branch as a straight line. Buffered as one net, it ran east to the egress synchronizer and then
+# back west across the die to the ingress one.
+set pin_box [[$block findBTerm rst_n] getBBox]
+set spine_y [expr {([[[$block findInst u_tile_0] getBBox] yMax] + [[[$block findInst u_tile_8] getBBox] yMin]) / 2000.0}]
+set branch_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
+foreach sync {u_ingress_reset_sync u_egress_reset_sync} {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_ports rst_n]] -filter "direction == input"]
+  set loads [lsearch -all -inline -glob [lmap pin $loads { get_full_name $pin }] $sync*]
+  set branch [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads -location [list $branch_x $spine_y] \
+    -buffer_name ${sync}_branch -net_name ${sync}_rst_n]
+  set_dont_touch $branch
 }
 
 # Buffer the ports, repair slew, load and fan-out, then legalize
