@@ -235,7 +235,13 @@ set chained {}
 set lengths {}
 set faults {}
 set scan_ins [lsort -dictionary [lmap port [get_ports scan_in*] { get_name $port }]]
-if {$level eq "fantail_kva"} { set scan_ins [lrange $scan_ins 32 end] }
+# Skip the scan inputs that feed the tiles' own chains, which the tile's check traces
+if {$level eq "fantail_kva"} {
+  set tile_master [[ord::get_db] findMaster kva_tile]
+  set tile_chains [llength [lsearch -all -glob [lmap mterm [$tile_master getMTerms] { $mterm getName }] scan_in*]]
+  set tiles [llength [lsearch -all -exact [lmap inst [$block getInsts] { [$inst getMaster] getName }] kva_tile]]
+  set scan_ins [lrange $scan_ins [expr {$tiles * $tile_chains}] end]
+}
 foreach scan_in $scan_ins {
   set net [[$block findBTerm $scan_in] getNet]
   set flops {}
