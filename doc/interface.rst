@@ -339,17 +339,19 @@ even when two of them fall in one ``axi_clk`` cycle. ``STATUS.BUSY`` is sampled
 at the edge at which the read is accepted.
 
 Each event is counted at one ``axi_clk`` edge, its count edge. A beat dropped
-at a ``clk`` edge e, or a message whose last beat is taken at e, has the first
-``axi_clk`` edge after ``clk`` edge e + 1 as its count edge, which is e + 2 or
-e + 3. A framing error set by a beat taken at e has the same count edge, and
-a bad header taken at e counts at the first ``axi_clk`` edge after e + 2. A
-read accepted at an edge returns the value before that edge's
-events. These boundaries follow:
+at a ``clk`` edge e has the first ``axi_clk`` edge after ``clk`` edge e + 1 as
+its count edge, which is e + 2 or e + 3. A framing error set by a beat taken
+at e has the same count edge. A bad header taken at e, a message whose last
+beat is taken at e and a saturated drain word leaving the normalizer at e
+count at the first ``axi_clk`` edge after e + 2, because they cross the die
+over one more register. A read accepted at an edge returns the value before
+that edge's events. These boundaries follow:
 
 * A write that clears ``DROPPED`` or ``MESSAGES``, accepted at ``axi_clk`` edge
-  E, clears the events counted before E. Beats dropped and messages completed
-  at ``clk`` edge E - 4 or earlier are cleared, and those from ``clk`` edge
-  E - 3 on are counted afterwards.
+  E, clears the events counted before E. Beats dropped at ``clk`` edge E - 4
+  or earlier are cleared, and those from E - 3 on are counted afterwards.
+  Messages completed at ``clk`` edge E - 5 or earlier are cleared, and those
+  from E - 4 on are counted afterwards.
 * A W1C write of ``ERROR`` accepted at edge E leaves set every flag whose event
   counts at E or later.
 * Events whose count edge comes while ``axi_rst_n`` is low or at the first two
