@@ -180,7 +180,7 @@ early-fantail_kva: $(TOP)/synth.v
 signoff: signoff-kva_tile signoff-fantail_kva
 signoff-sources:
 	signoff run signoff/kva_tile.toml --only lock,design,bench,mutants --out build/signoff-ci/kva_tile
-	signoff run signoff/fantail_kva.toml --only lock,design,bench --out build/signoff-ci/fantail_kva
+	signoff run signoff/fantail_kva.toml --only lock,design,bench,mutants --out build/signoff-ci/fantail_kva
 signoff-kva_tile: final-kva_tile
 	signoff run signoff/kva_tile.toml
 signoff-fantail_kva:

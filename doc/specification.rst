@@ -1011,8 +1011,8 @@ sizes are corrected as follows.
        only lane count that keeps up with the ingress.
    * - ``fantail_kva`` own logic
      - 36,000
-     - 81,000
-     - After two rounds of reductions synthesis gives 80,786 logic cells. The
+     - 72,000
+     - After three rounds of reductions synthesis gives 71,279 cells. The
        estimate left out or undercounted the items below.
 
 The top's corrected size rests on these items:
@@ -1025,7 +1025,7 @@ The top's corrected size rests on these items:
 * The spine registers, about 6,900 flops in two rows, which the estimate left
   out.
 * The output buffer of two heads, 16 slots of 256 bits (4,096 flops), filled
-  by shifting.
+  by shifting, each slot behind its own clock gate.
 * The flop polarity. ASAP7's flops have only an inverted output and synthesis
   keeps every register's polarity, so each register read in true polarity
   costs an inverter. The wide registers now store their complement, which took
@@ -1172,9 +1172,9 @@ yet measured.
      - Checked by
      - Measured
    * - Cells
-     - Tile about 18,000 and top's own logic about 81,000 (section Sizes)
+     - Tile about 18,000 and top's own logic about 72,000 (section Sizes)
      - Synthesis count, sign-off size
-     - Tile 17,593, top 80,786
+     - Tile 17,593, top 71,279
    * - Utilization
      - 52% starting, tile and top logic regions
      - Floorplan check script
