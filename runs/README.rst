@@ -76,3 +76,14 @@ tree is shown for information only. Area is the placed standard-cell area.
      - 0
      - 3,499.1
      - :doc:`r05_tile_signoff`
+   * - R6
+     - fantail_kva
+     - 0e0644e
+     - global placement
+     - +7.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 16,889.6
+     - :doc:`r06_top_closure`

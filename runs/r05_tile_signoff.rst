@@ -61,4 +61,4 @@ power 10.0 mW on the tile bench's workload. The DRC deck ran on a sample of
 windows, the LVS is a trace of metal to the cells' pins (the kit has no LVS
 deck), and 168 compare points of the RTL check rest on random simulation
 rather than proof. The mutant survivor listed above is caught by the tile
-bench since commit that follows this record.
+bench since commit cdb2bc2.

@@ -8,36 +8,51 @@ values, and returns the four attention outputs as 512 BF16 values. The top level
 dequantizer, the sequencer, the spine, the softmax and the normalizer, and sixteen
 copies of the hardened tile `kva_tile` in two rows of eight.
 
-![Top level after placement, run R3](doc/images/fantail_kva_placed.png)
+![Top level after placement, run R6](doc/images/fantail_kva_placed.png)
 
-The design is **not signed off**. The flow reaches global placement at both levels.
+The design is **not signed off**. The tile `kva_tile` passes its full sign-off
+(SIGNOFF PASS, run R5). The top reaches global placement with setup met at SS
+(run R6); its clock tree, routing and sign-off are still open.
 
 ## Targets and results
 
+Figures come from the runs in [runs/README.rst](runs/README.rst), at the commit named.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, tile | 937 ps | setup WNS +30.9 ps after placement | R4, 1e5cb47 |
-| Core clock, SS, top | 937 ps | setup WNS -907 ps after placement (before the reset and pipelining fixes) | R3, 509b4e8 |
-| Throughput | at most 950 (9.5 cycles per token) | `token_cycles_x100` 950 | top bench workload, 1e5cb47 |
-| Sequence switch stall | at most the specification's bound | `switch_cycles` 287 | top bench workload, 1e5cb47 |
-| Tile chain latency | at most 5 cycles, every instance | `chain_latency_cycles` 5 (RTL) | tile bench, 1e5cb47 |
-| Tile cells | about 24,000 | 17,593 synthesized, 18,803 placed | R4 |
-| Top cells (own logic) | 36,000 planned, at most 54,000 | 87,860 logic cells | R1 |
-| Tile utilization | 52% starting | 54.0% of the rows after placement | R4 |
-| Scan chains | at most 2,000 flops, one clock each | tile: 3 x 1,489 | R4 |
-| Hold at FF, skew, IR drop, SLVT share, DRC, LVS | see the specification | not yet measured (no clock tree or routing) | |
+| Tile clock, SS 0.63 V 100 C, setup | 937 ps | WNS +30.2 ps after routing (sign-off) | R5, 8a7d782 |
+| Tile hold at SS and FF | met | +30.6 ps SS, +9.6 ps FF (sign-off) | R5, 8a7d782 |
+| Top clock, SS, setup | 937 ps | WNS +7.8 ps, TNS 0 after placement | R6, 0e0644e |
+| Top hold at FF, skew across the hierarchy | met, 100 ps | not yet measured (no clock tree at the top) | |
+| Throughput | `token_cycles_x100` at most 950 | 950 | top bench workload, 0e0644e |
+| Sequence switch stall | at most 287 (specification, section Switch bound) | `switch_cycles` 287 | top bench workload, 0e0644e |
+| Tile chain latency | at most 5 cycles, every instance | `chain_latency_cycles` 5 on RTL and both netlists (gate simulation) | R5 |
+| Tile cells | about 24,000 | 17,593 synthesized, 22,213 placed and routed | R5 |
+| Top cells (own logic) | 36,000 planned, at most 54,000 | 71,279 synthesized (pending) | R6 |
+| Tile utilization | 52% starting | 54.0% after placement, 58.8% after routing | R4, R5 |
+| Top utilization | 52% starting | 53.5% of the rows after placement | R6 |
+| Scan chains, at most 2,000 flops, one clock each | 3 a tile, 16 top chains | tile 3 x 1,489; top 15 x at most 1,915 and 124 | R4, R6 |
+| SLVT share | at most 32% at each level | 0% at both levels | R5, R6 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.24% (sign-off); top not yet measured | R5 |
+| DRC, LVS | clean | tile clean (sign-off); top not yet routed | R5 |
 
 ## What is closed and open
 
-Closed: the specification and interface documents, the bit-exact reference model,
-the RTL of both levels at full size, both testbenches (every run passes on the RTL),
-constraints for the `func` and `shift` modes at both levels, and the flow through
-global placement with scan stitching at both levels. The tile's placed netlist is
-proved equal to its RTL.
+Closed: the specification, interface and integration documents and the design
+review table; the bit-exact reference model; the RTL of both levels at full size;
+both testbenches (every run passes on the RTL); constraints for the `func` and
+`shift` modes; the tile from RTL to GDS with its views for the top and a passing
+sign-off (`runs/signoff.csv`); the top through global placement with setup met;
+the floorplan and scan checks of both levels, the tile's scan shift simulation
+and the four-state reset checks of both levels, each seen to fail on a damaged
+input.
 
-Open: the top's timing after placement, its cell count (signoff/pending), the clock
-tree, routing, GDS and every layout, power and deck check, gate-level simulation,
-coverage and the mutant check at the top.
+Open (`signoff/pending` lists the sign-off items): the top's cell count (71,279
+against at most 54,000); the top's mutant score (24 of 30 in the first draw,
+against 26); the locked tile plan of 48,000 cells, which differs from the
+requirements' 24,000; the top's clock tree, routing, GDS and every layout, power,
+timing and deck check at the top; flat timing and skew across the hierarchy; the
+top's scan shift simulation; RTL freeze.
 
 ## Using it
 
@@ -50,15 +65,19 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the lock, design and bench checks of both levels, the tile's flow through
-global placement with its equivalence proof, the floorplan and scan check (and shows
-it failing on a damaged input), and the early sign-off of both levels.
+It runs the lock, design, bench and mutant checks of both levels, the tile's flow
+with its equivalence proof, the floorplan and scan check (and shows it failing on a
+damaged input), the early sign-off of both levels, the tile's scan shift simulation
+and the four-state reset checks, each also on its damaged input.
 
 | Command | What it does |
 |---|---|
 | `make place-kva_tile`, `make place-fantail_kva` | synthesis, floorplan, power grid, scan and global placement |
 | `make views-kva_tile` | the tile's abstract LEF and timing views for the top |
-| `make check-floorplan-kva_tile` | floorplan and scan targets on the placed tile |
+| `make final-kva_tile` | the tile's clock tree, routing, fill, GDS and views |
+| `make signoff-kva_tile` | the tile's full sign-off run |
+| `make check-floorplan-kva_tile`, `make check-floorplan-fantail_kva` | floorplan and scan targets on the placed level |
+| `make scan-flush-kva_tile`, `make xcheck-kva_tile`, `make xcheck-fantail_kva` | scan shift simulation and four-state reset checks |
 | `python3 -m unittest discover -s model` | the reference model's unit tests |
 | `python3 model/gen_vectors.py` | rewrites the bench vectors in tests/cases |
 
