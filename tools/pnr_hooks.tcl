@@ -9,3 +9,9 @@ proc build_clock_tree {max_skew max_slew} {
 proc repair_setup {margin} {
   repair_timing -setup -setup_margin $margin -skip_remap
 }
+
+# Route in detail between two layers, stopping with violations left after a number of seconds
+proc route_detail {bottom top report seconds} {
+  detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1 \
+    -droute_time_limit $seconds
+}
