@@ -127,6 +127,35 @@ floorplan-fantail_kva: $(TOP)/floorplan.odb
 pdn-fantail_kva: $(TOP)/pdn.odb
 place-fantail_kva: $(TOP)/placed.odb
 
+# Top clock tree, routing and finish
+$(TOP)/cts.stamp: $(TOP)/placed.odb flow/fantail_kva/cts.tcl $(TOP_FLOW) $(PNR_HOOKS) constraints/fantail_kva.sdc FORCE
+	$(stamp)
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	BUILD_DIR=$(TOP) $(call run_pnr,flow/fantail_kva/cts.tcl,$(TOP)/cts.log)
+
+$(TOP)/route.stamp: $(TOP)/cts.odb flow/fantail_kva/route.tcl $(TOP_FLOW) $(PNR_HOOKS) constraints/fantail_kva.sdc FORCE
+	$(stamp)
+$(TOP)/routed.odb: $(TOP)/route.stamp
+	BUILD_DIR=$(TOP) $(call run_pnr,flow/fantail_kva/route.tcl,$(TOP)/route.log)
+
+$(TOP)/finish.stamp: $(TOP)/routed.odb flow/fantail_kva/finish.tcl $(TOP_FLOW) constraints/fantail_kva.sdc FORCE
+	$(stamp)
+TOP_FINAL := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef
+$(TOP_FINAL) &: $(TOP)/finish.stamp
+	BUILD_DIR=$(TOP) $(call run_pnr,flow/fantail_kva/finish.tcl,$(TOP)/finish.log)
+
+# Top GDS: the routed DEF merged with the cells' and the tile's layouts
+TOP_LEFS := $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(TILE)/kva_tile.lef
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/common/gds.py
+	python3 flow/common/gds.py --def $< --top fantail_kva --lefs $(TOP_LEFS) --gds $(CELL_GDS) $(TILE)/final.gds --out $@ \
+	  > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; false; }
+	tail -1 $(TOP)/gds.log
+
+.PHONY: cts-fantail_kva route-fantail_kva gds-fantail_kva
+cts-fantail_kva: $(TOP)/cts.odb
+route-fantail_kva: $(TOP)/routed.odb
+gds-fantail_kva: $(TOP)/final.gds
+
 # Equivalence of the tile's placed netlist with its RTL
 $(TILE)/equiv.stamp: $(TILE)/placed.odb $(TILE_RTL) tools/equiv.sh FORCE
 	$(stamp)

@@ -87,3 +87,14 @@ tree is shown for information only. Area is the placed standard-cell area.
      - not run
      - 16,889.6
      - :doc:`r06_top_closure`
+   * - R7
+     - fantail_kva
+     - see record
+     - clock tree (kept); global route tried
+     - 0.0 after the tree, -33.9 after global route
+     - 0, -330.9
+     - +19.3 SS, +9.7 FF after the tree
+     - 40,095 (against a 25% reserve)
+     - not run
+     - 17,980.5
+     - :doc:`r07_top_cts_route`

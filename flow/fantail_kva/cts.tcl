@@ -1,0 +1,164 @@
+# Top clock tree
+
+set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef build/kva_tile/kva_tile.lef]
+set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib build/kva_tile/kva_tile_CORNER.lib]
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+source tools/pnr_hooks.tcl
+read_db $build/placed.odb
+read_sdc constraints/fantail_kva.sdc
+set block [ord::get_db_block]
+
+# Take the SRAMs' clock pins off clk. Left on, the tree builder puts them on the macro tree with the
+# tiles, which clocks them far from the registers that they talk to.
+set sram_pins {}
+foreach sram [get_cells -filter "ref_name == fakeram_256x64" *] {
+  set iterm [[$block findInst [get_full_name $sram]] findITerm clk]
+  lappend sram_pins $iterm
+  $iterm disconnect
+}
+progress "cts: [llength $sram_pins] SRAM clock pins taken off the clock"
+
+# Take the tiles' clock pins off clk too. They get a tree of their own, so that it reaches them
+# earlier than the registers by about the tiles' own insertion delay.
+set tile_pins {}
+foreach tile [get_cells -filter "ref_name == kva_tile" *] {
+  set iterm [[$block findInst [get_full_name $tile]] findITerm clk]
+  lappend tile_pins $iterm
+  $iterm disconnect
+}
+
+# Build the register trees of both clocks
+build_clock_tree 30 60
+progress "cts: register trees built"
+
+# Drive the tiles from a buffer of their own beside the clk pin, and build their tree under it
+set clock_net [$block findNet clk]
+set tile_net [odb::dbNet_create $block tile_clk]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] tile_clk_root]
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $tile_net
+[$root findITerm VDD] connect [$block findNet VDD]
+[$root findITerm VSS] connect [$block findNet VSS]
+set pin_box [[$block findBTerm clk] getBBox]
+$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] - 20000}]
+$root setPlacementStatus PLACED
+foreach iterm $tile_pins {
+  $iterm connect $tile_net
+}
+detailed_placement
+clock_tree_synthesis -clk_nets tile_clk -max_skew 20 -max_slew 60
+report_clock_skew -digits 1
+progress "cts: tile tree built"
+
+# Return 1 if a net reaches the clk port through buffers alone, past no gate or inverter
+proc on_free_tree {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} { return 1 }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+    if {$net eq "" || $net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+# Collect the leaf nets of the free clk tree with the places of their registers
+set leaves {}
+set judged [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [set net [$clock getNet]] eq "NULL"} continue
+  set name [$net getName]
+  if {![dict exists $judged $name]} { dict set judged $name [on_free_tree $net] }
+  if {[dict get $judged $name]} {
+    lassign [$clock getAvgXY] found x y
+    lappend leaves [list $x $y $net]
+  }
+}
+progress "cts: [llength $leaves] registers on the free clk tree"
+
+# Hang each SRAM on the leaf net of the register nearest its clock pin
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  $iterm connect $best
+  progress "cts: [[$iterm getInst] getName] clocked from [$best getName], [expr {$best_distance / 1000.0}] um away"
+}
+
+# Read the constraints again, so that the port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/fantail_kva.sdc
+estimate_parasitics -placement
+
+# Report the arrival at each tile's clock pin and the largest step between neighbours in a row
+set tiles [lsort -dictionary [lmap tile [get_cells -filter "ref_name == kva_tile" *] { get_full_name $tile }]]
+set arrivals {}
+foreach tile $tiles {
+  lappend arrivals [get_property [get_pins $tile/clk] arrival_max_rise]
+}
+set worst 0.0
+for {set index 0} {$index < [llength $tiles]} {incr index} {
+  if {$index % 8 == 7} continue
+  set step [expr {abs([lindex $arrivals $index] - [lindex $arrivals [expr {$index + 1}]])}]
+  set worst [expr {max($worst, $step)}]
+}
+progress [format "cts: tile clock pins at %.1f to %.1f ps, %.1f ps at most between neighbours" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $worst]
+
+# Repair setup at the slow corner
+repair_setup 5
+progress "cts: setup repaired"
+
+# Repair hold at both corners with the scan enable free, so that the shift mode's chains are covered
+# too. Estimate again once the case is gone, or repair keeps the timing of the held enable.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10
+read_sdc constraints/fantail_kva.sdc
+progress "cts: hold repaired"
+
+# Legalize
+detailed_placement
+estimate_parasitics -placement
+
+# Check the constraints. The upper bits of s_axi_wdata drive nothing, and the timer lists such
+# inputs as unconstrained once the port budgets take a register's clock pin for reference.
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $build/cts_check_setup.rpt
+set untimed {}
+foreach line [split [read [open $build/cts_check_setup.rpt]] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Warning* $name]} continue
+  set port [get_ports -quiet $name]
+  if {[llength $port] && [get_property $port direction] eq "input" && ![llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]]} continue
+  lappend untimed $name
+}
+if {[llength $untimed]} { error "constraints leave [join $untimed {, }] untimed" }
+progress "check: every endpoint constrained"
+check_legal $build/cts_check_placement.rpt
+report_size
+report_clock_latency -include_internal_latency -digits 1
+report_stage_timing cts
+
+# Save the tree
+write_db $build/cts.odb
+progress "cts: wrote $build/cts.odb"
