@@ -278,3 +278,12 @@ xcheck-kva_tile-fails xcheck-fantail_kva-fails: xcheck-%-fails:
 	  echo "xcheck-$*-fails: the check passed RTL with a reset removed"; exit 1; \
 	fi; \
 	echo "xcheck-$*-fails: the removed reset was caught"
+
+# Top picture with its standard cells, drawn by KLayout from the placed DEF
+.PHONY: picture-fantail_kva-cells
+picture-fantail_kva-cells: $(TOP)/placed.odb
+	@mkdir -p doc/images
+	DEF=$(TOP)/placed.def PICTURE=doc/images/fantail_kva_cells.png \
+	  MACRO_LEFS="$(PLATFORM)/lef/fakeram_256x64.lef $(TILE)/kva_tile.lef" \
+	  klayout -zz -r flow/common/picture_cells.py > $(TOP)/picture_cells.log 2>&1 || { tail -20 $(TOP)/picture_cells.log; false; }
+	tail -1 $(TOP)/picture_cells.log

@@ -8,11 +8,11 @@ values, and returns the four attention outputs as 512 BF16 values. The top level
 dequantizer, the sequencer, the spine, the softmax and the normalizer, and sixteen
 copies of the hardened tile `kva_tile` in two rows of eight.
 
-![Top level after placement, run R6](doc/images/fantail_kva_placed.png)
+![Top level after placement with its standard cells, run R6: SRAMs and ingress logic in the west, the spine channel between the two tile rows, softmax, normalizer and egress in the east](doc/images/fantail_kva_cells.png)
 
 The design is **not signed off**. The tile `kva_tile` passes its full sign-off
-(SIGNOFF PASS, run R5). The top reaches global placement with setup met at SS
-(run R6); its clock tree, routing and sign-off are still open.
+(SIGNOFF PASS, run R5). The top meets setup at SS after placement (run R6) and
+after its clock tree (run R7); its routing and sign-off are still open.
 
 ## Targets and results
 
@@ -23,7 +23,9 @@ Figures come from the runs in [runs/README.rst](runs/README.rst), at the commit 
 | Tile clock, SS 0.63 V 100 C, setup | 937 ps | WNS +30.2 ps after routing (sign-off) | R5, 8a7d782 |
 | Tile hold at SS and FF | met | +30.6 ps SS, +9.6 ps FF (sign-off) | R5, 8a7d782 |
 | Top clock, SS, setup | 937 ps | WNS +7.8 ps, TNS 0 after placement | R6, 0e0644e |
-| Top hold at FF, skew across the hierarchy | met, 100 ps | not yet measured (no clock tree at the top) | |
+| Top after its clock tree, setup and hold | met | setup WNS 0.0 ps, hold +19.3 ps SS and +9.7 ps FF (flow estimate, no routing) | R7, f5a69fd |
+| Neighbouring tile clock pins | at most 30 ps apart | 0.4 ps at SS (flow estimate) | R7, f5a69fd |
+| Skew across the hierarchy, flat timing | 100 ps | not yet measured | |
 | Throughput | `token_cycles_x100` at most 950 | 950 | top bench workload, 0e0644e |
 | Sequence switch stall | at most 287 (specification, section Switch bound) | `switch_cycles` 287 | top bench workload, 0e0644e |
 | Tile chain latency | at most 5 cycles, every instance | `chain_latency_cycles` 5 on RTL and both netlists (gate simulation) | R5 |
@@ -50,8 +52,8 @@ input.
 Open (`signoff/pending` lists the sign-off items): the top's cell count (71,279
 against at most 54,000); the top's mutant score (24 of 30 in the first draw,
 against 26); the locked tile plan of 48,000 cells, which differs from the
-requirements' 24,000; the top's clock tree, routing, GDS and every layout, power,
-timing and deck check at the top; flat timing and skew across the hierarchy; the
+requirements' 24,000; the top's routing (global routing overflows in the spine channel and misses
+by 33.9 ps, run R7), GDS and every layout, power, timing and deck check at the top; flat timing and skew across the hierarchy; the
 top's scan shift simulation; RTL freeze.
 
 ## Using it
@@ -73,6 +75,7 @@ and the four-state reset checks, each also on its damaged input.
 | Command | What it does |
 |---|---|
 | `make place-kva_tile`, `make place-fantail_kva` | synthesis, floorplan, power grid, scan and global placement |
+| `make cts-fantail_kva` | the top's clock tree with setup and hold repair |
 | `make views-kva_tile` | the tile's abstract LEF and timing views for the top |
 | `make final-kva_tile` | the tile's clock tree, routing, fill, GDS and views |
 | `make signoff-kva_tile` | the tile's full sign-off run |
