@@ -362,6 +362,20 @@ module fantail_kva (
   logic [7:0]  head_drain_select;
   logic [1:0]  head_drain_head;
 
+  // Carry the output buffer's head credit west over two register stages along the spine channel,
+  // like the message room, so the sequencer sees it two cycles late. This is safe because heads are
+  // chosen on a 64-cycle grid and the credit falls only through the sequencer's own issues, which
+  // reach the buffer's count four cycles after the choice and come back two cycles later. A stale
+  // credit can only miss a head freed in the last two cycles, which holds the next head back by one
+  // period. The stages have no reset, because the buffer shows room throughout the core reset and
+  // that reset outlasts them.
+  logic credit_travel [2];
+
+  always_ff @(posedge clk) begin
+    credit_travel[0] <= head_room;
+    credit_travel[1] <= credit_travel[0];
+  end
+
   kva_sequencer u_sequencer (
     .clk                 (clk),
     .rst_n               (west_rst_n),
@@ -390,7 +404,7 @@ module fantail_kva (
     .prob_valid          (prob_valid),
     .prob_data           (prob_data),
     .prob_shift          (prob_shift),
-    .head_room           (head_room),
+    .head_room           (credit_travel[1]),
     .head_issue          (head_issue),
     .message_push        (message_push),
     .message_done        (message_done),

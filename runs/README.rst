@@ -98,3 +98,14 @@ tree is shown for information only. Area is the placed standard-cell area.
      - not run
      - 17,980.5
      - :doc:`r07_top_cts_route`
+   * - R8
+     - fantail_kva
+     - see record
+     - global route (detailed route not started)
+     - -29.9 after global route
+     - -214.1
+     - +24.5 SS, -1.5 FF
+     - 24,675 (against a 25% reserve)
+     - not run
+     - see record
+     - :doc:`r08_top_route`

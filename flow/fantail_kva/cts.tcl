@@ -51,17 +51,25 @@ clock_tree_synthesis -clk_nets tile_clk -max_skew 20 -max_slew 60
 report_clock_skew -digits 1
 progress "cts: tile tree built"
 
-# Return 1 if a net reaches the clk port through buffers alone, past no gate or inverter
+# Return 1 if a net reaches the clk port through buffers and pairs of inverters alone, past no
+# gate. The tree builder may drive its upper levels with inverters.
 proc on_free_tree {net} {
+  set inverted 0
   for {set depth 0} {$depth < 40} {incr depth} {
     foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "clk"} { return 1 }
+      if {[$bterm getName] eq "clk"} { return [expr {!$inverted}] }
     }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master] || [string match CKINV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
+      return 0
+    }
     set net ""
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal]} { set net [$iterm getNet] }

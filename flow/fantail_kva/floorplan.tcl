@@ -58,12 +58,14 @@ set sram_height [expr {[$sram_master getHeight] / 1000.0}]
 progress "floorplan: [llength $tiles] tiles of $tile_width x $tile_height um, [llength $srams] SRAMs"
 
 # Size the rows of tiles, 5.4 um apart, and the spine channel between them for its logic at 52%,
-# but no lower than 10.8 um, which the clock trunk and the spine's buffers need
+# but no lower than 44 rows (11.88 um). The spine buses run along the channel on M2, M4 and M6
+# alone, since the tiles take M5 and below, and on global routes they asked for about 40% more
+# horizontal tracks than 40 rows hold. The floorplan check allows 12 um between the tile rows.
 set row_height 0.270
 set site_width 0.054
 set channel 5.4
 set row_length [expr {8 * $tile_width + 7 * $channel}]
-set spine_rows [expr {max(40, int(ceil([dict get $area spine] / 0.52 / $row_length / $row_height)))}]
+set spine_rows [expr {max(44, int(ceil([dict get $area spine] / 0.52 / $row_length / $row_height)))}]
 set spine_height [expr {$spine_rows * $row_height}]
 set core_height [expr {2 * $tile_height + $spine_height}]
 
@@ -212,12 +214,13 @@ hold_region spine_head [list [list [expr {$row_x - 20}] $spine_bottom $head_end 
 
 # Place the registers that cross the die at a third and two thirds of the way from the spine head to
 # the east region, so that no stretch is longer than about 300 um: the softmax's two result stages
-# and the stages of the sequence start, the head credit, the message push and the message room.
+# and the stages of the sequence start, the head issue, the head credit, the message push and the
+# message room.
 # The denominators stay east with the normalizer. The east leaf of the core reset stands at two
 # thirds, between the softmax's result stages and the east region.
 set span [expr {$row_end + $channel - $row_x}]
-set east_third {^(u_softmax\.travel_(prob|shift)|u_sequencer\.(begin|count|issue)_travel\[1\]|(push|zero)_travel\[1\]|room_travel\[0\]|east_rst_n)}
-set west_third {^(u_softmax\.prob_(data|shift|valid)|u_sequencer\.(begin|count|issue)_travel\[0\]|(push|zero)_travel\[0\]|room_travel\[1\])}
+set east_third {^(u_softmax\.travel_(prob|shift)|u_sequencer\.(begin|count|issue)_travel\[1\]|(push|zero)_travel\[1\]|(room|credit)_travel\[0\]|east_rst_n)}
+set west_third {^(u_softmax\.prob_(data|shift|valid)|u_sequencer\.(begin|count|issue)_travel\[0\]|(push|zero)_travel\[0\]|(room|credit)_travel\[1\])}
 
 # Place the core's reset synchronizer, pipeline, root and spine leaf in the middle below the reset
 # pin, and the stage of the events that travel west to the register block

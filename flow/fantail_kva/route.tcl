@@ -23,13 +23,21 @@ progress "route: global route done"
 estimate_parasitics -global_routing
 report_stage_timing first_global_route
 
+# Note the cells ahead of repair
+set block [ord::get_db_block]
+set known [dict create]
+foreach inst [$block getInsts] {
+  dict set known [$inst getName] 1
+}
+
 # Repair setup, then hold at both corners with the scan enable free, legalize and route globally
-# again, for up to two rounds while setup misses by more than 2% of the period or hold misses.
-# A third round gained nothing and did not end.
+# again, for up to three rounds while setup misses by more than 2% of the period or hold misses.
+# The finish of setup repair, which closes near misses, is left out, because once the miss was
+# under 4% of the period it had not ended after five minutes.
 # repair_design is left out here: on this die's global routes it had not ended after eight
 # minutes, and the clock tree stage leaves no slew or load miss.
-for {set round 1} {$round <= 2} {incr round} {
-  repair_setup 0
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -setup_margin 0 -skip_remap -skip_last_gasp
   unset_case_analysis [get_ports scan_en]
   estimate_parasitics -global_routing
   repair_timing -hold -hold_margin 10
@@ -45,6 +53,19 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 check_legal $build/route_check_placement.rpt
 report_size
+
+# Count the cells that repair added on the global routes, in the spine channel and elsewhere
+set spine_bottom [[[$block findInst u_tile_0] getBBox] yMax]
+set spine_top [[[$block findInst u_tile_8] getBBox] yMin]
+set in_spine 0
+set added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $known [$inst getName]]} continue
+  incr added
+  set y [lindex [$inst getLocation] 1]
+  if {$y >= $spine_bottom && $y < $spine_top} { incr in_spine }
+}
+progress "route: $added cells added on the global routes, $in_spine of them in the spine channel"
 
 # Stop ahead of the detailed route while timing is still that far off, since the route alone will
 # not recover it
