@@ -52,8 +52,8 @@ input.
 Open (`signoff/pending` lists the sign-off items): the top's cell count (71,279
 against at most 54,000); the top's mutant score (24 of 30 in the first draw,
 against 26); the locked tile plan of 48,000 cells, which differs from the
-requirements' 24,000; the top's routing (global routing overflows in the spine channel and misses
-by 33.9 ps, run R7), GDS and every layout, power, timing and deck check at the top; flat timing and skew across the hierarchy; the
+requirements' 24,000; the top's routing (global routing still overflows against its reserve in the
+spine channel and misses setup by 29.9 ps, run R8), GDS and every layout, power, timing and deck check at the top; flat timing and skew across the hierarchy; the
 top's scan shift simulation; RTL freeze.
 
 ## Using it
