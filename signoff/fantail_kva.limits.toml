@@ -1,7 +1,8 @@
 # Fantail-KVA top level: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 36000
+# Ceiling at twice the corrected plan of 72,000 cells for the top's own logic
+cells = 144000
 
 [limits]
 ir_drop_pct = 2.0
@@ -58,3 +59,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_token_cycles_x100"
 max = 950
+
+# Outline of the rows, channels and logic regions at 52% starting utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 159000

@@ -1,7 +1,8 @@
 # Fantail-KVA tile: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 48000
+# Ceiling at twice the corrected tile plan of 18,000 cells with eight lanes
+cells = 36000
 
 [limits]
 ir_drop_pct = 1.0
@@ -25,3 +26,8 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_chain_latency_cycles"
 max = 5
+
+# Outline at 52% starting utilization and 1.4:1, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 6300
