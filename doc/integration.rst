@@ -2,62 +2,65 @@
 Fantail-KVA integration
 =======================
 
-Fantail-KVA is a hard block of 972.7 x 163.1 um in ASAP7 that you place in
-the chip as one macro. It runs its core on ``clk`` at 937 ps and its register
-block on ``axi_clk`` at twice that period. Inside, sixteen copies of the
-hardened tile ``kva_tile`` stand in two rows between a west region with the
-five SRAMs and an east region with the output side. These notes give what you
-receive, how the block connects to the chip and what it expects of its
-surroundings. The ports, registers and cycle behaviour are given in the
-interface specification, and the internal design in the specification.
+Fantail-KVA is a hard block of 972.7 x 163.1 um in ASAP7 that you place in the
+chip as one macro. It runs its core on ``clk`` at 937 ps and its register block
+on ``axi_clk`` at twice that period. Inside, sixteen copies of the hardened
+tile ``kva_tile`` stand in two rows between a west region with the five SRAMs
+and an east region with the output side. These notes give what you receive, how
+the block connects to the chip and what it expects of its surroundings. The
+ports, registers and cycle behaviour are given in the interface specification,
+and the internal design in the specification.
+
+The tile is signed off (runs R11 and R13). The top reaches GDS through the
+scripted flow, but its sign-off still fails on the items that the README lists
+as open, so every view of the top is preliminary until its final run.
 
 
-Deliverables
-============
+Outline and orientation
+=======================
 
-The tile is signed off (run R11). The top reaches GDS through the scripted
-flow, but its sign-off still fails on the items that ``signoff/pending`` and
-the README list, so every top view below is preliminary. ``make signoff``
-builds every view from a clean checkout.
+.. figure:: images/fantail_kva_routed.png
+   :width: 100%
+
+   The routed block in R0, run R13. The SRAMs stand in the west region, the
+   two tile rows lie north and south of the spine channel, and the east region
+   holds the output side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 48
+   :widths: 30 70
 
-   * - View
-     - Level
-     - Where
-   * - GDS
-     - ``fantail_kva``
-     - ``build/fantail_kva/final.gds``, merged with the tile's GDS and the
-       SRAM's abstract (the kit ships no SRAM layout).
-   * - Netlist
-     - ``fantail_kva``
-     - ``build/fantail_kva/final.v``, with the tiles and SRAMs as instances.
-   * - SPEF
-     - ``fantail_kva``
-     - ``build/fantail_kva/final.spef``, one extraction.
-   * - Abstract LEF
-     - ``kva_tile``
-     - ``views/kva_tile.lef``, committed, and held by sign-off to the one
-       that the flow writes from the routed tile.
-   * - Timing models (Liberty)
-     - ``kva_tile``
-     - ``views/kva_tile_slow.lib``, ``_typical.lib`` and ``_fast.lib``,
-       committed in the same way, each written in a session of its own corner.
-   * - GDS, netlist, SPEF
-     - ``kva_tile``
-     - ``build/kva_tile/final.gds``, ``final.v`` and ``final.spef``.
-   * - SDC
-     - both
-     - ``constraints/fantail_kva.sdc`` and ``constraints/kva_tile.sdc``, one
-       file per level that sets up ``func`` or ``shift`` from the sign-off
-       mode.
+   * - Item
+     - Value
+   * - Outline
+     - 972.702 x 163.080 um, 158,628 um2 (R13), frozen with the RTL. Sign-off
+       holds the die to at most 159,000 um2.
+   * - Origin
+     - Lower-left corner in R0. Every offset in these notes counts from it.
+   * - Orientation of the views
+     - R0: ingress west, egress east, AXI4-Lite and clocks north, scan south.
+   * - Signal layers
+     - M2 to M7. Pins on M4 (west and east edges) and M5 (north and south).
+   * - Supply layers
+     - M1, M2 and M5 in the regions, M8 and M9 over the whole block. The M9
+       straps are the power pins.
+   * - Supply domains
+     - One, ``VDD`` and ``VSS``, with no power switch.
 
-The tile's timing models are written from a session whose constraints omit the
-port drivers, because a model would otherwise count the driver into every arc.
-The SRAM is the kit's ``fakeram_256x64``, whose only timing view is typical,
-and the constraints derate it by 10% instead of 5%.
+Place the block so that the chip's stream source lies on the ingress side and
+its sink on the egress side, because each stream's pins sit beside the units
+that serve them. The sides in these notes are those of R0, and a mirrored
+placement swaps them.
+
+The block places its own tiles, and these rules hold for any change of its
+floorplan. Row 0 (tiles 0 to 7) lies at the south in R0 and row 1 (tiles 8 to
+15) at the north in MX, so both spine edges face the spine channel and the
+chain pins stay west and east. The channel between neighbouring tiles of a row
+is at most 12 um wide and holds no cells, and the flow uses 5.4 um. It carries
+the 35 chain wires straight across on M4. The tiles route on M2 to M5 and block
+M1 to M5, so top signals cross the tiles on M6 and M7 only. The tile's power
+pins are its M5 straps, which the top reaches from its M8 straps through via
+stacks.
 
 
 Clocks
@@ -78,140 +81,229 @@ Clocks
      - The chip clock controller's divide-by-2 of ``clk``, with a rising edge
        on every second rising edge of ``clk``.
 
-The two clocks must come from one source with their rising edges aligned.
-The block times every path between the domains as a single-cycle ``clk``
-path and has no synchronizer between them, so the chip's clock tree must
-balance ``axi_clk`` against ``clk`` at the block's pins. Both clock pins sit
-in the middle of the north edge. In ``shift`` both clocks run at 10 ns.
+The two clocks must come from one source with their rising edges aligned at the
+block's pins. The block times every path between the domains as a single-cycle
+``clk`` path and has no synchronizer between them, so your clock tree must
+balance ``axi_clk`` against ``clk`` at the block's pins. Inside the block the
+tree builder balances the ``axi_clk`` tree against the ``clk`` tree. Both clock
+pins sit in the middle of the north edge. In ``shift`` both clocks run at 10 ns
+(100 MHz).
 
+The insertion delay is the ``clk`` latency from the clock pin to the clock pins
+of the block's registers, tiles included. The specification limits its spread
+across the hierarchy to 100 ps, and the step between neighbouring tiles' clock
+pins to 30 ps.
 
-Resets
-======
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
 
-``rst_n`` resets the core and ``axi_rst_n`` the register block. Both are active
-low and asynchronous, and you may assert and release them at any time. Each is
-resampled by four-stage synchronizers inside the block, so the chip needs no
-synchronizer of its own. Inside the block, ``rst_n`` also travels through a
-four-stage pipeline to the tiles, and the core stays in reset until the
-pipeline has refilled.
+   * - Corner
+     - ``clk`` insertion delay
+     - Run
+   * - SS
+     - 563.2 to 703.9 ps. Tiles' registers 563 to 583 ps, the top's own 622
+       to 704 ps.
+     - R13
+   * - FF
+     - **Not measured yet.**
+     - The top's final run
 
-* A ``clk`` reset alone discards every sequence in flight and keeps the
-  registers.
-* An ``axi_clk`` reset alone returns the registers to their reset values and
-  leaves the core running.
-* A handshake output falls as soon as its reset pin falls.
-
-The cycles from the release to the first transfer are given in the interface
-specification, section Resets at the ports. In ``func`` the constraints bound
-each reset pin to one period of its clock, without hold checks. With
-``scan_mode`` at 1 the pins drive the reset nets directly.
+The spread in R13, 140.7 ps, is over its limit and is open. The step between
+neighbouring tiles' clock pins was 2.2 ps at most (R13).
 
 
 Ports
 =====
 
-Every functional port is timed against the mean arrival of its clock at the
-top's own registers, with these budgets for input and output delay alike. The
-tiles' registers are clocked apart from that mean (by 60 to 90 ps in run R13),
-so a budget that counts from the mean over every register of the block, tiles
-included, reads differently: on that reference ``ingress_ready`` misses setup by
-39.5 ps and ``ingress_data`` hold by 36.2 ps in R13 (the flat timing check
-prints these as figures).
+Pins
+----
 
+Every signal pin is a rectangle 24 nm wide that reaches 84 nm in from the die
+edge, at least 0.24 um (five tracks) from its neighbour. Offsets run along y on
+the west and east edges and along x on the north and south edges. The bits of a
+bus are not in order along their edge, and the LEF abstract gives the place of
+every pin. The pins are placed by the cells after a first placement, and the
+top's own scan ports beside the first and last flops of their chains, so the
+offsets can move with the layout. The offsets below are read from the routed
+layout of run R13's flow, built again unchanged at commit e794262.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 18 16 32
+   :widths: 16 34 10 8 32
+
+   * - Interface
+     - Pins
+     - Side
+     - Layer
+     - Offset (um)
+   * - Ingress
+     - ``ingress_valid``, ``ingress_first``, ``ingress_data[127:0]``,
+       ``ingress_ready`` (131)
+     - west
+     - M4
+     - 71.53 to 146.89
+   * - Egress
+     - ``egress_valid``, ``egress_ready``, ``egress_first``,
+       ``egress_last``, ``egress_data[255:0]`` (260)
+     - east
+     - M4
+     - 4.57 to 120.01
+   * - AXI4-Lite
+     - ``s_axi_*`` (106)
+     - north
+     - M5
+     - 2.17 to 144.73, above the west region
+   * - Clocks
+     - ``axi_clk``, ``clk``
+     - north
+     - M5
+     - 476.41, 476.89
+   * - Resets
+     - ``axi_rst_n``, ``rst_n``
+     - north
+     - M5
+     - 476.65, 496.33
+   * - Scan control
+     - ``scan_mode``, ``scan_en``
+     - south
+     - M5
+     - 336.49, 367.93
+   * - Scan chains
+     - ``scan_in[63:0]``, ``scan_out[63:0]``
+     - south
+     - M5
+     - ``scan_in`` 5.39 to 959.72, ``scan_out`` 15.47 to 969.23
+   * - Power
+     - ``VSS`` and ``VDD``, 39 straps each, 3.2 um wide, running north to
+       south from y = 2.15 to 160.93
+     - over the block
+     - M9
+     - ``VSS`` centred at 6.16 + 25.2 k, ``VDD`` at 10.96 + 25.2 k
+       (k = 0 to 38)
+
+Budgets
+-------
+
+Every functional port is timed against the mean arrival of its clock at the
+top's own registers, not against the clock pin. The constraints count from that
+mean at every corner once the tree is built, and the budgets below are the
+share of the period that the chip's side of the path may take, for input and
+output delay alike. The least delay outside is 0 on every port, so an input
+must not change before the clock reaches the top's registers. To get the full
+budget, clock the chip's registers that talk to the block with about the
+latency of the top's own registers (section Clocks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
 
    * - Interface
      - Clock
-     - Budget outside
-     - Edge
-     - Layer
+     - Budget outside, ``func``
+     - Budget outside, ``shift``
    * - Ingress
      - ``clk``
      - 420 ps
-     - west
-     - M4
+     - 420 ps
    * - Egress
      - ``clk``
      - 375 ps
-     - east
-     - M4
+     - 375 ps
    * - AXI4-Lite
      - ``axi_clk``
      - 940 ps
-     - north, above the west region
-     - M5
-   * - Clocks and resets
-     - 
-     - 
-     - north, middle
-     - M5
-   * - Scan
+     - 940 ps
+   * - ``scan_en``, ``scan_mode``
+     - ``clk``
+     - 374.8 ps (40% of the period)
+     - 4 ns
+   * - ``scan_in``, ``scan_out``
      - ``clk``, ``axi_clk`` for bit 63
-     - 4 ns in ``shift``, 10% of the period in ``func`` (``scan_en`` and
-       ``scan_mode`` 40%)
-     - south
-     - M5
+     - 10% of the period (93.7 ps, and 187.4 ps for bit 63)
+     - 4 ns (40% of the period)
 
-The constraints drive every input from a ``BUFx2_ASAP7_75t_R`` and load the
-stream and scan outputs with 5 fF and the AXI outputs with 10 fF. The chip
-should see no heavier load at the block's pins. The ingress and egress pins
-sit in the west and east edges next to the units they serve, so the chip's
-stream sources and sinks belong west and east of the block.
+The reset pins have no budget. Inside, each is bounded to one period of its
+clock, without hold checks. The scan ports get only 10% in ``func`` because the
+chains carry nothing there. ``scan_en`` and ``scan_mode`` are held constant in
+each mode, so their budgets bound only the wire. The constraints drive every
+input from a ``BUFx2_ASAP7_75t_R`` and load the stream and scan outputs with 5
+fF and the AXI outputs with 10 fF. Drive the block's inputs no more weakly and
+load its outputs no more heavily than that.
 
-
-Tile placement
-==============
-
-The top places the tiles itself, and these rules hold for any change of the
-floorplan:
-
-* Row 0 (tiles 0 to 7) lies at the south in R0 and row 1 (tiles 8 to 15) at
-  the north in MX, so both spine edges face the spine channel between the
-  rows and the chain pins stay west and east.
-* The channel between neighbouring tiles of a row is at most 12 um wide and
-  holds no cells. It carries the 35 chain wires straight across on M4 from
-  one tile's east pins to the next tile's west pins. The flow uses 5.4 um.
-* The top's clock tree keeps the skew between the clock pins of neighbouring
-  tiles within 30 ps. The tile pads its own port paths for hold against this
-  skew, because the channels hold no buffers.
-* The tile routes on M2 to M5 and blocks them. Top signals cross the tiles on
-  M6 and M7 only.
-* The tile's power pins are its M5 straps, which the top reaches from its M8
-  straps through via stacks.
-
-Within the block the clock skew is limited to 100 ps across the hierarchy,
-the tiles' internal trees included.
+The tiles' registers are clocked 60 to 90 ps ahead of that mean (R13). A
+reference taken over every register of the block, tiles included, therefore
+reads the port paths differently. On it, ``ingress_ready`` misses setup by 39.5
+ps and ``ingress_data`` hold by 36.2 ps (R13), which the flat timing check
+prints as figures. Sign-off, on the top's own reference, passes both.
 
 
-Power
-=====
+Resets
+======
 
-The top's grid has M1 and M2 rails and M5 straps in its own regions, and a
-mesh on M8 (horizontal) and M9 (vertical) over the whole block. The M9 straps
-are the block's power pins, VDD and VSS, so the chip's grid connects to them
-from above. The block has one supply domain and no power switch. The M9 pairs
-stand 25.2 um apart, and the IR-drop analysis assumes 16 um bumps in a
-checkerboard whose rows are 50.4 um apart, each rail's bump every second pair
-(the specification, section Power grid). Bumps on a different plan need their
-feed points rewritten with ``scripts/power_sources.py`` and the analysis run
-again.
+``rst_n`` resets the ``clk`` domain (the core and the tiles) and ``axi_rst_n``
+the ``axi_clk`` domain (the register block). Both are active low and
+asynchronous, and you may assert and release them at any time. Each pin passes
+a four-stage synchronizer inside the block, so the chip needs no synchronizer
+of its own, and the ports change only just after an edge of their own clock.
 
-The grid is sized for the static IR drop of 3% per rail, divided as 1.0% in
-the tile and 2.0% at the top, because the drops of the two levels add. Each
-SRAM is taken at 6 mW, an estimate until the design has a power analysis.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Pin
+     - While asserted
+     - After release
+   * - ``rst_n``
+     - Every sequence in flight is discarded and an output message in flight
+       is cut short. The registers keep their contents. ``ingress_ready`` and
+       ``egress_valid`` are low after the fourth ``clk`` edge.
+     - The reset reaches the tiles through a four-stage pipeline, and the core
+       stays in reset until the pipeline has refilled. The first beat can be
+       taken at the eleventh ``clk`` edge, and it must be a header.
+   * - ``axi_rst_n``
+     - Every register returns to its reset value, and the AXI transaction in
+       flight is dropped without a response. The core keeps running. The AXI
+       ready and valid outputs are low after the second ``axi_clk`` edge.
+     - The first request can be accepted at the sixth ``axi_clk`` edge.
+
+Edges count from the first rising edge of the domain's clock after the pin
+falls or rises. The cycles are given in full in the interface specification,
+section Resets at the ports. With ``scan_mode`` at 1 the pins drive the reset
+nets directly, and you must hold both high while shifting.
 
 
 Scan
 ====
 
 The block has full scan with 64 chains, one ``scan_in`` and one ``scan_out``
-bit per chain on the south edge. Bits 0 to 47 are the tiles' chains (three per
-tile), bits 48 to 62 the top's own ``clk`` chains, and bit 63 the register
-block's ``axi_clk`` chain. Every chain holds at most 2,000 flops of one clock
-domain. The allocation is given in the specification, section Scan.
+bit per chain on the south edge. Each chain holds flops of one clock domain.
+The eight synchronizer stages are the only flops outside the chains. The
+allocation is given in the specification, section Scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 26 32
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Clock
+     - Chains
+     - Flops per chain (R13)
+   * - 3k to 3k + 2 (k = 0 to 15)
+     - ``clk``
+     - 48, three in tile k
+     - 1,489
+   * - 48 to 62
+     - ``clk``
+     - 15, the top's own logic
+     - 1,900 to 1,910
+   * - 63
+     - ``axi_clk``
+     - 1, the register block
+     - 124
+
+At the shift clock of 10 ns (100 MHz) on both clocks, the longest chain loads
+in 1,910 cycles, 19.1 us (R13).
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +324,155 @@ domain. The allocation is given in the specification, section Scan.
      - One functional edge with the reset pins acting directly on the reset
        nets. It has no timing mode of its own.
 
-``scan_en`` forces every clock gate on and selects the scan input of every
-scan flop. The eight synchronizer stages are the only flops outside the
-chains.
+``scan_en`` forces every clock gate on and selects the scan input of every scan
+flop.
+
+
+Power
+=====
+
+Grid and bumps
+--------------
+
+The block's grid ends in a mesh of M8 straps (east to west) and M9 straps
+(north to south) over its whole area. The M9 straps are its power pins, in
+pairs of ``VSS`` and ``VDD`` every 25.2 um (section Ports), and the chip's
+supply reaches them from above. The block is fed from flip-chip bumps over its
+area, and its IR-drop analysis assumes the following bump plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bump row (y, um)
+     - ``VDD`` bump centres (x, um)
+     - ``VSS`` bump centres (x, um)
+   * - 31.14
+     - 10.96 + 50.4 k (k = 0 to 19)
+     - 31.36 + 50.4 k (k = 0 to 18)
+   * - 81.54
+     - 36.16 + 50.4 k (k = 0 to 18)
+     - 6.16 + 50.4 k (k = 0 to 19)
+   * - 131.94
+     - 10.96 + 50.4 k (k = 0 to 19)
+     - 31.36 + 50.4 k (k = 0 to 18)
+
+The pads are 16 um across. Along a row the rails alternate from one M9 pair to
+the next, and the pattern shifts by one pair from row to row, so each rail has
+a bump every 50.4 um in both directions and every pad lands on a strap of its
+own rail. That gives 59 ``VDD`` and 58 ``VSS`` bumps. The analysis feeds each
+bump into its strap at three points, at the bump's y and 5.33 um above and
+below it. ``scripts/power_sources.py`` writes these points from the routed top
+into ``signoff/fantail_kva.bumps.toml``, and it takes the bump pitch and pad
+size as options. A chip whose bumps over the block follow another plan needs
+the points written again for that plan and the IR drop analysed again.
+
+IR drop
+-------
+
+The static IR drop budget is 3% per rail, divided as 1.0% in the tile and 2.0%
+at the top, because the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Level
+     - Budget
+     - Static IR drop
+   * - ``kva_tile``
+     - 1.0%
+     - 0.26% (R13)
+   * - ``fantail_kva``
+     - 2.0%
+     - ``VDD`` 1.56%, ``VSS`` 1.53% (R13)
+
+The top's figures are an estimate, since each SRAM is taken at 6 mW and the
+tiles at the power of their own run. The SRAMs' 6 mW stays an estimate until
+the design has a power analysis that covers them.
+
+Power at the workload
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Part
+     - Power
+     - Run
+   * - ``kva_tile``, one copy
+     - 10.18 mW on the tile bench's workload
+     - R11 (recorded)
+   * - ``fakeram_256x64``, one copy
+     - 6 mW, assumed
+     - Specification estimate
+   * - ``fantail_kva``, whole block
+     - **Not recorded yet.** The power check of R13 passed, but its record
+       does not give the figure.
+     - The top's final, recorded run
+
+
+Keep-outs
+=========
+
+The block has signal wires on M2 to M7 and its grid on M8 and M9 over its whole
+outline, so route nothing of the chip across it and place nothing inside it.
+Reach the signal pins from outside the outline on the pin's own layer, M4 on
+the west and east edges and M5 on the north and south edges. Only the chip's
+supply connects from above, to the M9 straps, through bumps placed as in
+section Power.
+
+The keep-outs inside the block need nothing from the chip. The channels between
+tiles hold placement blockages, the SRAMs keep halos, and the outermost 2.16 um
+of the outline holds no cells.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views that you receive from the final layout of
+each level into ``build/handoff/fantail_kva/`` and ``build/handoff/kva_tile/``,
+without building the layouts again. Every text view begins with a line that
+says it is generated and from what, and nothing there is committed. The tile's
+LEF and Liberty are the ones that the top was built with, which are also
+committed in ``views/``, where sign-off holds them to the ones built from the
+routed tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - View
+     - ``fantail_kva``
+     - ``kva_tile``
+   * - GDS
+     - ``fantail_kva.gds``, merged with the tiles' GDS and the SRAM's
+       abstract, since the kit ships no SRAM layout
+     - ``kva_tile.gds``
+   * - LEF abstract
+     - ``fantail_kva.lef``, with every layer that the block uses obstructed
+       over its outline
+     - ``kva_tile.lef``
+   * - Liberty
+     - ``fantail_kva_slow.lib``, ``_typical.lib`` and ``_fast.lib`` (SS, TT
+       and FF)
+     - ``kva_tile_slow.lib``, ``_typical.lib`` and ``_fast.lib``
+   * - Netlist
+     - ``fantail_kva.v`` without the physical cells (fill, taps and decaps),
+       and ``fantail_kva_physical.v`` with them
+     - ``kva_tile.v`` and ``kva_tile_physical.v`` in the same way
+   * - SPEF
+     - ``fantail_kva.spef``
+     - ``kva_tile.spef``
+   * - SDC
+     - ``fantail_kva_func.sdc`` and ``fantail_kva_shift.sdc``, one plain
+       file for each mode, with the clock tree built
+     -
+
+ASAP7 has one set of extraction rules, so each level has one SPEF, which serves
+every corner. The timing models of each level are written one corner per
+session, from constraints that omit the port drivers, because a model would
+otherwise count the driver into every arc. The SRAM is the kit's
+``fakeram_256x64``, whose only timing view is typical, and the constraints
+derate it by 10% instead of 5%.

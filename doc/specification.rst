@@ -1003,31 +1003,38 @@ Sizes
 =====
 
 The plan estimated the tile at about 24,000 cells and the top's own logic at
-about 36,000 cells (18,000 plus the key-scale bank), with a limit of 1.5 times
-that, 54,000. Both levels came out far from these estimates, and the planned
-sizes are corrected as follows.
+about 36,000. Both levels came out far from these estimates, and their plans
+were corrected at RTL freeze. The sign-off limits of each level set its cell
+ceiling (``cells``) at twice the corrected plan, and the sign-off size check
+allows a synthesized netlist up to 1.5 times the ceiling.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 48
+   :widths: 28 18 18 18 18
 
    * - Level
      - First estimate
      - Corrected plan
-     - Reason
+     - Ceiling
+     - Synthesized
    * - ``kva_tile``
      - 24,000
      - 18,000
-     - Synthesis gives 17,593 cells with 4,467 flops. The eight-lane datapath
-       is smaller than estimated, and ``LANES`` stays at 8 because it is the
-       only lane count that keeps up with the ingress.
+     - 36,000
+     - 17,572 (R13)
    * - ``fantail_kva`` own logic
      - 36,000
      - 72,000
-     - After three rounds of reductions synthesis gives 71,279 cells. The
-       estimate left out or undercounted the items below.
+     - 144,000
+     - 70,678 (R10, R13)
 
-The top's corrected size rests on these items:
+The tile is smaller than estimated because its eight-lane datapath is. It holds
+4,467 flops. ``LANES`` stays at 8, since no other lane count keeps up with the
+ingress.
+
+The top's own logic came down from 87,860 cells at the first synthesis to
+70,678 after three rounds of reductions. The estimate left out or undercounted
+these items:
 
 * The exact dequantizer. Each of the 32 elements forms code x scale + zero
   exactly and rounds once to BF16, which the estimate priced as a short
@@ -1050,6 +1057,27 @@ run R1.
 Floorplan
 =========
 
+Both outlines are frozen with the RTL at the sizes that 52% starting
+utilization gives. Each level's sign-off goal ``die_area_um2`` holds its
+outline, so a change that would grow it fails sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Level
+     - Frozen outline
+     - Area
+     - ``die_area_um2`` goal
+   * - ``kva_tile``
+     - 93.15 x 67.5 um
+     - 6,287.6 um2 (R13)
+     - at most 6,300 um2
+   * - ``fantail_kva``
+     - 972.7 x 163.1 um
+     - 158,628 um2 (R13)
+     - at most 159,000 um2
+
 Tile outline
 ------------
 
@@ -1057,9 +1085,10 @@ The floorplan script sizes the tile from its synthesized cell area, with every
 flop counted at its scan flop's area, for 52% starting utilization and an
 aspect ratio of 1.4:1 with the long edges north and south. The core is a whole
 number of 0.27 um rows and 0.054 um sites, and a margin of 4 rows and 20 sites
-surrounds it for the pins. The first synthesis gave a core of 1,686 sites by
-242 rows and a tile of 93.2 x 67.5 um. The outline follows any later change of
-the cell count.
+surrounds it for the pins. The frozen RTL gives a core of 1,685 sites by 242
+rows and the tile outline of 93.15 x 67.5 um (R11, R13). The top's rows are
+built from this outline, so the tile goal also keeps the top's floorplan in
+place.
 
 The spine edge is north in the tile's own view and holds the spine, scan,
 clock and reset pins on M5, with ``clk`` and ``rst_n`` in the middle. The chain
@@ -1097,20 +1126,20 @@ leaf at two thirds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 54
+   :widths: 22 24 54
 
    * - Item
-     - Size
+     - Frozen size (R13)
      - Derivation
    * - Tile channel
      - 5.4 um
      - Carries the 35 chain wires straight across on M4 and holds a placement
        blockage. The limit is 12 um.
    * - Row length
-     - 8 tiles and 7 channels
-     - 783.4 um with the first tile outline.
+     - 783.0 um
+     - 8 tiles and 7 channels.
    * - Spine channel
-     - at least 23.76 um (88 rows)
+     - 23.76 um (88 rows)
      - The spines' logic at 52%, but no less than their buses need. The tiles
        block M1 to M5, so the buses of both rows run along the channel on M2,
        M4 and M6 alone. At 44 rows their global routes overflowed by 24,675
@@ -1118,18 +1147,21 @@ leaf at two thirds.
        can fill (run R9). The spine channel holds logic, so the 12 um limit of
        the plain channels does not apply to it.
    * - West region
-     - by area
+     - 142.6 um
      - Its logic at 52% over the core height, beside two SRAM columns with
        their halos.
    * - East region
-     - by area
+     - 42.8 um
      - Its logic at 52% over the core height.
    * - Margins
-     - 8 rows and 40 sites
-     - 2.16 um on each side for the pins.
+     - 2.16 um
+     - 8 rows and 40 sites on each side, for the pins.
 
-The first top floorplan came out at 1001.7 x 150.1 um (run R3). The outline
-follows the region areas, so it shrinks as the logic does.
+The core is 968.4 x 158.76 um, two tile heights and the spine channel high,
+and the die adds the margins to give the top outline of 972.7 x 163.1 um (R13).
+The first top floorplan was 1001.7 x 150.1 um (run R3). Since then the
+reductions of the logic have narrowed the regions, and the spine channel has
+grown to 88 rows for its buses (run R9).
 
 SRAM placement
 --------------
@@ -1143,26 +1175,31 @@ The second column, in MY with two SRAMs, faces the dequantizer on the east.
 Pins and layers
 ---------------
 
-The ingress pins sit on the west edge and the egress pins on the east edge.
-The AXI4-Lite pins sit on the north edge above the west region.
-``clk``, ``rst_n``, ``axi_clk`` and ``axi_rst_n`` sit within 10 um of the middle
-of the north edge. The scan pins sit on the south edge. Pins use M4 on the west
-and east edges and M5 on the north and south edges. Top signals route on M2
-to M7 and clocks on M4 to M7, and over the tiles only M6 and M7 are free.
+The ingress pins sit on the west edge and the egress pins on the east edge. The
+AXI4-Lite pins sit on the north edge above the west region. ``clk``, ``rst_n``,
+``axi_clk`` and ``axi_rst_n`` sit within 10 um of the middle of the north edge.
+The scan pins sit on the south edge. Pins use M4 on the west and east edges and
+M5 on the north and south edges, at least five tracks apart. The pin placer
+orders each edge's pins by the cells after a first global placement, and the
+top's own scan ports stand beside the first and last flops of their chains. Top
+signals route on M2 to M7 and clocks on M4 to M7, and over the tiles only M6
+and M7 are free. The position of every pin is given in the integration notes,
+section Ports.
 
 Power grid
 ----------
 
 The top's grid has M1 and M2 rails, M5 straps of 0.216 um at a 5.4 um pitch,
 M8 pairs of 2.0 um straps (horizontal) at a 10.8 um pitch and M9 pairs of
-3.2 um straps (vertical) at a 25.2 um pitch over the whole block. The M9 straps are the top's power pins. Most of the
-drop lies in the via stacks from M5 to M8, so the M5 and M8 pitches are set by
-it: with 0.12 um M5 straps every 10.8 um and M8 pairs every 21.6 um the flow's
-estimate on the placed top was 8.5%, and with the grid above 2.5%. The M8 straps connect to the tiles' M5
-straps through via stacks. Each SRAM's M4 supply pins are crossed by M5 straps
-at a 2.16 um pitch, which reach the M8 mesh. The IR-drop budget assumes 6 mW
-per SRAM. The static IR drop of a rail is divided as 1.0% in the tile and 2.0%
-at the top, because the drops of the two levels add.
+3.2 um straps (vertical) at a 25.2 um pitch over the whole block. The M9
+straps are the top's power pins. Most of the drop lies in the via stacks from
+M5 to M8, so the M5 and M8 pitches are set by it. With 0.12 um M5 straps every
+10.8 um and M8 pairs every 21.6 um the flow's estimate on the placed top was
+8.5%, and with the grid above it is 2.5%. The M8 straps connect to the tiles'
+M5 straps through via stacks. Each SRAM's M4 supply pins are crossed by M5
+straps at a 2.16 um pitch, which reach the M8 mesh. The IR-drop budget assumes
+6 mW per SRAM. The static IR drop of a rail is divided as 1.0% in the tile and
+2.0% at the top, because the drops of the two levels add.
 
 The block is fed from flip-chip bumps over its area, because a block of this
 power density in the middle of a die has no pads. The analysis assumes 16 um
@@ -1177,12 +1214,14 @@ Clock tree
 ----------
 
 The ``clk`` tree enters at the middle of the north edge and runs as a trunk
-along the spine channel, from which short branches reach every tile's clock
-pin in the middle of its spine edge, and the west and east regions. All tiles
-have the same internal tree, so the skew between tiles comes from the top's
-branches alone. The ``axi_clk`` tree serves only the register block, and the
-tree builder balances it against the ``clk`` tree, because the paths between
-the domains are timed as ``clk`` paths.
+along the spine channel, from which short branches reach the west and east
+regions. The tiles' clock pins, in the middle of their spine edges, hang on a
+tree of their own under a buffer beside the ``clk`` pin, built after the
+register trees, so that it reaches them earlier by about the tiles' own
+insertion delay. All tiles have the same internal tree, so the skew between
+tiles comes from the top's branches alone. The ``axi_clk`` tree serves only the
+register block, and the tree builder balances it against the ``clk`` tree,
+because the paths between the domains are timed as ``clk`` paths.
 
 
 Budgets
