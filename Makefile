@@ -446,3 +446,6 @@ picture-fantail_kva-cells: $(TOP)/placed.odb
 	  MACRO_LEFS="$(PLATFORM)/lef/fakeram_256x64.lef $(TILE)/kva_tile.lef" \
 	  klayout -zz -r flow/common/picture_cells.py > $(TOP)/picture_cells.log 2>&1 || { tail -20 $(TOP)/picture_cells.log; false; }
 	tail -1 $(TOP)/picture_cells.log
+
+# Hand-off views
+include flow/handoff.mk
