@@ -61,7 +61,11 @@ $(TILE)/route.stamp: $(TILE)/cts.odb flow/kva_tile/route.tcl $(FLOW_COMMON) $(PN
 	$(stamp)
 $(TILE)/routed.odb: $(TILE)/route.stamp
 	BUILD_DIR=$(TILE) $(call run_pnr,flow/kva_tile/route.tcl,$(TILE)/route.log)
-$(TILE)/finish.stamp: $(TILE)/routed.odb flow/kva_tile/finish.tcl $(FLOW_COMMON) constraints/kva_tile.sdc FORCE
+$(TILE)/eco.stamp: $(TILE)/routed.odb flow/kva_tile/eco.tcl flow/common/eco.tcl $(FLOW_COMMON) $(PNR_HOOKS) constraints/kva_tile.sdc FORCE
+	$(stamp)
+$(TILE)/eco.odb: $(TILE)/eco.stamp
+	BUILD_DIR=$(TILE) $(call run_pnr,flow/kva_tile/eco.tcl,$(TILE)/eco.log)
+$(TILE)/finish.stamp: $(TILE)/eco.odb flow/kva_tile/finish.tcl $(FLOW_COMMON) constraints/kva_tile.sdc FORCE
 	$(stamp)
 TILE_FINAL := $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef
 $(TILE_FINAL) &: $(TILE)/finish.stamp
@@ -93,13 +97,14 @@ commit-views-kva_tile: $(TILE_VIEWS)
 	mkdir -p views
 	cp $(TILE_VIEWS) views/
 
-.PHONY: synth-kva_tile floorplan-kva_tile pdn-kva_tile place-kva_tile cts-kva_tile route-kva_tile gds-kva_tile views-kva_tile final-kva_tile
+.PHONY: synth-kva_tile floorplan-kva_tile pdn-kva_tile place-kva_tile cts-kva_tile route-kva_tile eco-kva_tile gds-kva_tile views-kva_tile final-kva_tile
 synth-kva_tile: $(TILE)/synth.v
 floorplan-kva_tile: $(TILE)/floorplan.odb
 pdn-kva_tile: $(TILE)/pdn.odb
 place-kva_tile: $(TILE)/placed.odb
 cts-kva_tile: $(TILE)/cts.odb
 route-kva_tile: $(TILE)/routed.odb
+eco-kva_tile: $(TILE)/eco.odb
 gds-kva_tile: $(TILE)/final.gds
 views-kva_tile: $(TILE)/kva_tile.lef
 final-kva_tile: gds-kva_tile views-kva_tile picture-kva_tile-routed
@@ -147,7 +152,11 @@ $(TOP)/route.stamp: $(TOP)/cts.odb flow/fantail_kva/route.tcl $(TOP_FLOW) $(PNR_
 $(TOP)/routed.odb: $(TOP)/route.stamp
 	BUILD_DIR=$(TOP) $(call run_pnr,flow/fantail_kva/route.tcl,$(TOP)/route.log)
 
-$(TOP)/finish.stamp: $(TOP)/routed.odb flow/fantail_kva/finish.tcl $(TOP_FLOW) constraints/fantail_kva.sdc FORCE
+$(TOP)/eco.stamp: $(TOP)/routed.odb flow/fantail_kva/eco.tcl flow/common/eco.tcl $(TOP_FLOW) $(PNR_HOOKS) constraints/fantail_kva.sdc FORCE
+	$(stamp)
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	BUILD_DIR=$(TOP) $(call run_pnr,flow/fantail_kva/eco.tcl,$(TOP)/eco.log)
+$(TOP)/finish.stamp: $(TOP)/eco.odb flow/fantail_kva/finish.tcl $(TOP_FLOW) constraints/fantail_kva.sdc FORCE
 	$(stamp)
 TOP_FINAL := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef
 $(TOP_FINAL) &: $(TOP)/finish.stamp
@@ -161,9 +170,10 @@ $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/common/gds.py
 	  > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; false; }
 	tail -1 $(TOP)/gds.log
 
-.PHONY: cts-fantail_kva route-fantail_kva gds-fantail_kva
+.PHONY: cts-fantail_kva route-fantail_kva eco-fantail_kva gds-fantail_kva
 cts-fantail_kva: $(TOP)/cts.odb
 route-fantail_kva: $(TOP)/routed.odb
+eco-fantail_kva: $(TOP)/eco.odb
 gds-fantail_kva: $(TOP)/final.gds
 
 # Equivalence of the tile's placed netlist with its RTL

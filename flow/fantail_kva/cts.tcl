@@ -19,39 +19,41 @@ foreach sram [get_cells -filter "ref_name == fakeram_256x64" *] {
 }
 progress "cts: [llength $sram_pins] SRAM clock pins taken off the clock"
 
-# Take the tiles' clock pins off clk too. They get a tree of their own, so that it reaches them
-# earlier than the registers by about the tiles' own insertion delay.
+# Drive the tiles' clock pins from a buffer of their own amid them, and build their tree under it
+# first, so that neighbouring tiles are clocked alike. A tree that took the tiles' pins among the
+# register sinks put neighbours up to 38 ps apart (run R14).
+set tile_net [odb::dbNet_create $block tile_clk]
 set tile_pins {}
 foreach tile [get_cells -filter "ref_name == kva_tile" *] {
   set iterm [[$block findInst [get_full_name $tile]] findITerm clk]
   lappend tile_pins $iterm
   $iterm disconnect
+  $iterm connect $tile_net
 }
-
-# Build the register trees of both clocks. The slew target sits below the 60 ps that sign-off allows
-# at the typical corner, since with 60 here 147 of the key-scale bank's clock pins reached 66 ps
-# after routing (run R10).
-build_clock_tree 30 45
-progress "cts: register trees built"
-
-# Drive the tiles from a buffer of their own beside the clk pin, and build their tree under it
-set clock_net [$block findNet clk]
-set tile_net [odb::dbNet_create $block tile_clk]
+set sum_x 0
+set sum_y 0
+foreach iterm $tile_pins {
+  lassign [$iterm getAvgXY] found x y
+  incr sum_x $x
+  incr sum_y $y
+}
 set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] tile_clk_root]
-[$root findITerm A] connect $clock_net
+[$root findITerm A] connect [$block findNet clk]
 [$root findITerm Y] connect $tile_net
 [$root findITerm VDD] connect [$block findNet VDD]
 [$root findITerm VSS] connect [$block findNet VSS]
-set pin_box [[$block findBTerm clk] getBBox]
-$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] - 20000}]
+$root setLocation [expr {$sum_x / [llength $tile_pins]}] [expr {$sum_y / [llength $tile_pins]}]
 $root setPlacementStatus PLACED
-foreach iterm $tile_pins {
-  $iterm connect $tile_net
-}
 detailed_placement
-clock_tree_synthesis -clk_nets tile_clk -max_skew 20 -max_slew 45
-report_clock_skew -digits 1
+clock_tree_synthesis -clk_nets tile_clk -max_skew 10 -max_slew 45
 progress "cts: tile tree built"
+
+# Build the trees of both clocks. The builder counts the tiles' tree and their insertion delay,
+# which their timing models give, behind the tiles' root, and balances their registers against
+# the top's. The slew target sits below the 60 ps that sign-off allows at the typical corner,
+# since with 60 here 147 of the key-scale bank's clock pins reached 66 ps after routing (run R10).
+build_clock_tree 30 45
+progress "cts: trees built"
 
 # Return 1 if a net reaches the clk port through buffers and pairs of inverters alone, past no
 # gate. The tree builder may drive its upper levels with inverters.
@@ -98,7 +100,10 @@ foreach inst [$block getInsts] {
 }
 progress "cts: [llength $leaves] registers on the free clk tree"
 
-# Hang each SRAM on the leaf net of the register nearest its clock pin
+# Clock each SRAM from a buffer of its own beside its clock pin, fed from the net that feeds the
+# nearest register's leaf buffer, so that it sits at the level of the registers around it. Hung
+# on the leaf net itself, its 25 fF clock pin slowed that leaf's edge to 120 ps at the slow corner
+# (run R14).
 foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -111,9 +116,24 @@ foreach iterm $sram_pins {
       set best $net
     }
   }
-  $iterm connect $best
-  progress "cts: [[$iterm getInst] getName] clocked from [$best getName], [expr {$best_distance / 1000.0}] um away"
+  set feed ""
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} { set feed [[[$leaf_iterm getInst] findITerm A] getNet] }
+  }
+  set sram [[$iterm getInst] getName]
+  set sram_net [odb::dbNet_create $block ${sram}_clk]
+  $sram_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] ${sram}_clkbuf]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $sram_net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $buffer setLocation [expr {int($x) - 6000}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  $iterm connect $sram_net
+  progress "cts: $sram clocked from [$feed getName] through [$buffer getName]"
 }
+detailed_placement
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -4,7 +4,7 @@ set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef bu
 set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib build/kva_tile/kva_tile_CORNER.lib]
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-read_db $build/routed.odb
+read_db $build/eco.odb
 
 # Fill the gaps in the rows with plain fillers of each flavour, which hold no metal beside the rails
 filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

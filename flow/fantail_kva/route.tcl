@@ -31,16 +31,17 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup, then hold at both corners with the scan enable free, legalize and route globally
-# again, for up to three rounds while setup misses by more than 2% of the period or hold misses.
+# again, for up to three rounds while setup misses or hold has less than 5 ps.
 # The finish of setup repair, which closes near misses, is left out, because once the miss was
 # under 4% of the period it had not ended after five minutes.
 # repair_design is left out here: on this die's global routes it had not ended after eight
-# minutes, and the clock tree stage leaves no slew or load miss.
+# minutes, and the clock tree stage leaves no slew or load miss. The estimates follow extraction
+# within a few ps, so setup is repaired to 15 ps and hold to 15 ps for what detailed routing adds.
 for {set round 1} {$round <= 3} {incr round} {
-  repair_timing -setup -setup_margin 0 -skip_remap -skip_last_gasp
+  repair_timing -setup -setup_margin 15 -skip_remap -skip_last_gasp
   unset_case_analysis [get_ports scan_en]
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 15
   read_sdc constraints/fantail_kva.sdc
   detailed_placement
   global_route -congestion_report_file $build/congestion.rpt -verbose
@@ -49,7 +50,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set setup [sta::worst_slack -max -corner slow]
   set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
   progress "route: round $round of repair on the global routes done"
-  if {$setup >= -0.02 * 937 && $hold >= 0} break
+  if {$setup >= 0 && $hold >= 5} break
 }
 check_legal $build/route_check_placement.rpt
 report_size

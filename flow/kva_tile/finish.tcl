@@ -2,7 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-read_db $build/routed.odb
+read_db $build/eco.odb
 
 # Fill the gaps in the rows with plain fillers of each flavour, which hold no metal beside the rails
 filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

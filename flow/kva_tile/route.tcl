@@ -16,16 +16,17 @@ set_global_routing_layer_adjustment M2-M5 0.25
 global_route -congestion_report_file $build/congestion.rpt -verbose
 progress "route: global route done"
 
-# Repair slew, load and setup on the global routes
+# Repair slew, load and setup on the global routes. The estimates follow extraction closely, so
+# setup is repaired to a margin of 15 ps for what detailed routing adds.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_setup 0
+repair_setup 15
 
 # Repair hold at both corners with the scan enable free, as after the tree
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 16
 read_sdc constraints/kva_tile.sdc
 
 # Legalize and route the changed nets again

@@ -1,0 +1,199 @@
+# Clock ECO on the routed database
+
+set ::env(CORNER) "slow typical fast"
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+source tools/pnr_hooks.tcl
+read_db $build/routed.odb
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+
+# Extract the routed wires, with the mesh layers at the extraction rules' resistance
+proc extract_routed {} {
+  global platform build
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco.spef
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $build/eco.spef
+  }
+}
+
+# Return a tile's insertion delay from its slow model at a clock slew, midway between the
+# earliest and the latest path, as the skew check across the hierarchy counts it
+proc tile_insertion {slew} {
+  set text [read [open build/kva_tile/kva_tile_slow.lib]]
+  set slews [table_after $text "lu_table_template(template_16)" index_1]
+  set total 0.0
+  foreach type {min max} {
+    set values [table_after $text "timing_type : ${type}_clock_tree_path;" values]
+    for {set index 1} {$index < [llength $slews] - 1} {incr index} {
+      if {$slew <= [lindex $slews $index]} break
+    }
+    set low [lindex $slews [expr {$index - 1}]]
+    set first [lindex $values [expr {$index - 1}]]
+    set share [expr {($slew - $low) / ([lindex $slews $index] - $low)}]
+    set total [expr {$total + $first + $share * ([lindex $values $index] - $first)}]
+  }
+  expr {$total / 2.0}
+}
+
+# Return the first list of numbers of a Liberty attribute after a marker
+proc table_after {text marker attribute} {
+  set start [string first $marker $text]
+  set start [string first "${attribute}(\"" $text $start]
+  set start [expr {$start + [string length $attribute] + 2}]
+  split [string range $text $start [expr {[string first "\"" $text $start] - 1}]] ,
+}
+
+# Return the worst rising slew at the typical corner, at which sign-off limits register clock
+# pins to 60 ps, over a clock's register clock pins, with its pin. The twenty pins with the
+# slowest edges at the slow corner are read, since the worst typical pin is among them.
+proc typical_clock_slew {clock} {
+  global build
+  set pins {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks $clock]] {
+    lappend pins [list $pin [get_property $pin slew_max_rise]]
+  }
+  set worst 0.0
+  set worst_pin ""
+  foreach entry [lrange [lsort -real -decreasing -index 1 $pins] 0 19] {
+    set pin [lindex $entry 0]
+    report_slews -corner typical -digits 2 $pin > $build/eco_slew.rpt
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+)} [read [open $build/eco_slew.rpt]] -> slew]} {
+      error "eco: no typical slew read for [get_full_name $pin]"
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  list $worst $worst_pin
+}
+
+# Measure the clock: the worst typical slew at a register clock pin of each clock, and the spread
+# of clk's latency over the registers at the slow corner, with each tile's registers at its pin
+# plus its insertion delay. The late arrival over the late derate of 1.05 is the midpoint of the
+# early and late arrivals that the skew check takes.
+proc measure_clock {label} {
+  global clock_slew clock_spread
+  set clock_slew 0.0
+  foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+    lassign [typical_clock_slew $clock] slew pin
+    progress [format "eco: %s, %s slew at most %.1f ps at the typical corner, %.1f ps under 60 ps (%s)" \
+      $label $clock $slew [expr {60.0 - $slew}] $pin]
+    set clock_slew [expr {max($clock_slew, $slew)}]
+  }
+  global register_mean tile_mean
+  set latencies {}
+  set registers {}
+  set tiles {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks clk]] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
+    if {[get_property [get_property $cell liberty_cell] name] eq "fakeram_256x64"} continue
+    set latency [expr {[get_property $pin arrival_max_rise] / 1.05}]
+    if {[get_property $cell is_macro]} {
+      set latency [expr {$latency + [tile_insertion [get_property $pin slew_max_rise]]}]
+      lappend tiles $latency
+    } else {
+      lappend registers $latency
+    }
+    lappend latencies $latency
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  if {[llength $tiles]} {
+    set tile_mean [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
+    progress [format "eco: %s, clk latency of the tiles' registers %.1f ps on average, %+.1f ps from the top's" \
+      $label $tile_mean [expr {$tile_mean - $register_mean}]]
+  }
+  set early [tcl::mathfunc::min {*}$latencies]
+  set late [tcl::mathfunc::max {*}$latencies]
+  set clock_spread [expr {$late - $early}]
+  progress [format "eco: %s, clk latency %.1f to %.1f ps at the slow corner, spread %.1f ps" \
+    $label $early $late $clock_spread]
+}
+
+# Move the input of the tiles' clock root to the net up its branch whose arrival takes the tiles'
+# registers closest to the top's on average, where they lie more than an aim apart. Both nets
+# lose their wires and are routed again.
+proc retap_tiles {offset} {
+  set block [ord::get_db_block]
+  set input [[$block findInst tile_clk_root] findITerm A]
+  set here [expr {[get_property [get_pins tile_clk_root/A] arrival_max_rise] / 1.05}]
+  set net [$input getNet]
+  set best $net
+  set best_error [expr {abs($offset)}]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set upstream [[$driver findITerm A] getNet]
+    set arrival [expr {[get_property [get_pins [$driver getName]/A] arrival_max_rise] / 1.05}]
+    set error [expr {abs($offset - ($here - $arrival))}]
+    if {$error < $best_error} {
+      set best $upstream
+      set best_error $error
+    }
+    set net $upstream
+  }
+  set old [$input getNet]
+  if {$best eq $old} {
+    progress "eco: tiles' clock root left on [$old getName], no net up its branch comes closer"
+    return 0
+  }
+  global_route -start_incremental
+  $input disconnect
+  $input connect $best
+  foreach changed [list $old $best] {
+    if {[$changed getWire] ne "NULL"} { odb::dbWire_destroy [$changed getWire] }
+  }
+  global_route -end_incremental
+  progress [format "eco: tiles' clock root moved from %s to %s, %.1f ps expected from the top's" \
+    [$old getName] [$best getName] $best_error]
+  return 1
+}
+
+# Measure the routed clock
+extract_routed
+measure_clock "routed"
+report_stage_timing eco_before
+set rerouted 0
+
+# Bring the tiles' registers to the top's where they lie apart
+if {[info exists tile_aim] && abs($tile_mean - $register_mean) > $tile_aim} {
+  set rerouted [retap_tiles [expr {$tile_mean - $register_mean}]]
+}
+
+# Even out the clock trees where the typical slew or the spread miss their aims
+if {$clock_slew > $slew_aim || $clock_spread > $spread_aim} {
+  trim_clock_tree $slew_aim $spread_aim $platform/rcx_patterns.rules
+} else {
+  progress [format "eco: clock trees kept, slew within %.1f ps and spread within %.1f ps" $slew_aim $spread_aim]
+}
+
+# Route the moved nets and measure again
+if {$rerouted} {
+  route_detail M2 M7 $build/eco_drc.rpt 900
+  extract_routed
+  measure_clock "after the clock ECO"
+}
+
+# Repair the setup and hold misses left on the extracted wires, routing and extracting again
+set setup [sta::worst_slack -max -corner slow]
+set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+if {$setup < $setup_aim || $hold < $hold_aim} {
+  repair_routed $setup_aim $hold_aim $platform/rcx_patterns.rules
+  extract_routed
+  measure_clock "after the timing ECO"
+} else {
+  progress [format "eco: timing kept, setup %.1f ps and hold %.1f ps within their aims" $setup $hold]
+}
+report_stage_timing eco
+
+# Save the database
+write_db $build/eco.odb
+progress "eco: wrote $build/eco.odb"

@@ -1,0 +1,18 @@
+# Top clock ECO
+
+set design fantail_kva
+set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef build/kva_tile/kva_tile.lef]
+set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib build/kva_tile/kva_tile_CORNER.lib]
+
+# Aim the clock-pin slew 5 ps under sign-off's typical limit, and the spread of clk's
+# latency over both levels well under the 100 ps of the specification
+set slew_aim 55.0
+set spread_aim 60.0
+
+# Keep the tiles' registers within 15 ps of the top's on average
+set tile_aim 15.0
+
+# Keep 10 ps of setup and hold on the extracted wires
+set setup_aim 10.0
+set hold_aim 10.0
+source flow/common/eco.tcl
