@@ -155,8 +155,8 @@ for {set index 0} {$index < [llength $tiles]} {incr index} {
 progress [format "cts: tile clock pins at %.1f to %.1f ps, %.1f ps at most between neighbours" \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $worst]
 
-# Repair setup at the slow corner
-repair_setup 5
+# Repair setup at the slow corner, with a margin for the global routes
+repair_setup 15
 progress "cts: setup repaired"
 
 # Repair hold at both corners with the scan enable free, so that the shift mode's chains are covered

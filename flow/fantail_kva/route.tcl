@@ -36,12 +36,14 @@ foreach inst [$block getInsts] {
 # under 4% of the period it had not ended after five minutes.
 # repair_design is left out here: on this die's global routes it had not ended after eight
 # minutes, and the clock tree stage leaves no slew or load miss. The estimates follow extraction
-# within a few ps, so setup is repaired to 15 ps and hold to 15 ps for what detailed routing adds.
+# within a few ps, so setup is repaired to 15 ps for what detailed routing adds. Hold keeps its
+# margin of 10 ps: at 15 ps repair put 8,155 buffers on the scan paths in one round, and their
+# legalization cost the dequantizer 67 ps of setup (run R14). The ECO stage repairs what is left.
 for {set round 1} {$round <= 3} {incr round} {
   repair_timing -setup -setup_margin 15 -skip_remap -skip_last_gasp
   unset_case_analysis [get_ports scan_en]
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin 15
+  repair_timing -hold -hold_margin 10
   read_sdc constraints/fantail_kva.sdc
   detailed_placement
   global_route -congestion_report_file $build/congestion.rpt -verbose
