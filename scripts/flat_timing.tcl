@@ -42,10 +42,11 @@ if {$level eq "fantail_kva"} {
     top-tile [list -from $top_registers -through $tile_inputs] \
     tile-top [list -through $tile_outputs -to $top_registers]]
 
-  # Judge the registers' paths alone. The port budgets count from the mean clock arrival at the
-  # registers, which here would take in the tiles' own and move with them, while the top's
-  # sign-off times the tiles by their views and counts from the top's registers alone.
+  # Judge the registers' paths as one item and the ports' as two more. The port budgets count
+  # from the mean clock arrival at the registers, which here takes in the tiles' own, so the
+  # ports pass only while the tiles' registers are balanced against the top's.
   set judged [list -from [all_registers] -to [all_registers]]
+  lappend crossings inputs [list -from [all_inputs]] outputs [list -to [all_outputs]]
 } else {
   set crossings [list inputs [list -from [all_inputs]] outputs [list -to [all_outputs]]]
   set judged {}
@@ -71,21 +72,6 @@ foreach side $sides {
   }
   set wns [get_property $path slack]
 
-  # Show the ports' worst path without judging it
-  if {$level eq "fantail_kva"} {
-    set port_paths {}
-    foreach {from to} [list [all_inputs] {} {} [all_outputs]] {
-      set options {}
-      if {$from ne ""} { lappend options -from $from }
-      if {$to ne ""} { lappend options -to $to }
-      set found [worst_path $side $options]
-      if {$found ne ""} { lappend port_paths $found }
-    }
-    foreach found $port_paths {
-      puts [format "%-4s %-30s %s" INFO $item/ports [format "worst %.1f ps from %s to %s, a figure only: the top's sign-off judges the port budgets" \
-        [get_property $found slack] [get_full_name [get_property $found startpoint]] [get_full_name [get_property $found endpoint]]]]
-    }
-  }
   result [expr {$wns >= 0}] $item [format "WNS %.1f ps, TNS %.1f ps, %s%d failing endpoints, worst from %s to %s" \
     $wns $tns [expr {$failing >= 10000 ? "at least " : ""}] $failing \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
