@@ -28,7 +28,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-FLOW_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/common/checks.tcl
+FLOW_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/common/checks.tcl flow/common/parasitics.tcl flow/common/extract.tcl
 
 # Tile synthesis
 TILE_KEEP := kva_tile_regfile

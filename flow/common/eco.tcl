@@ -3,22 +3,11 @@
 set ::env(CORNER) "slow typical fast"
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/common/parasitics.tcl
 source tools/pnr_hooks.tcl
 read_db $build/routed.odb
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
-
-# Extract the routed wires, with the mesh layers at the extraction rules' resistance
-proc extract_routed {} {
-  global platform build
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/eco.spef
-  foreach corner {slow typical fast} {
-    read_spef -corner $corner $build/eco.spef
-  }
-}
 
 # Return a tile's insertion delay from its slow model at a clock slew, midway between the
 # earliest and the latest path, as the skew check across the hierarchy counts it
@@ -158,7 +147,7 @@ proc retap_tiles {offset} {
 }
 
 # Measure the routed clock
-extract_routed
+extract_routed $build/eco.spef
 measure_clock "routed"
 report_stage_timing eco_before
 set rerouted 0
@@ -177,17 +166,44 @@ if {$clock_slew > $slew_aim || $clock_spread > $spread_aim} {
 
 # Route the moved nets and measure again
 if {$rerouted} {
-  route_detail M2 M7 $build/eco_drc.rpt 900
-  extract_routed
+  route_detail M2 $top_layer $build/eco_drc.rpt 900
+  extract_routed $build/eco.spef
   measure_clock "after the clock ECO"
 }
 
-# Repair the setup and hold misses left on the extracted wires, routing and extracting again
+# Repair the setup and hold misses left on the extracted wires, legalize, and route the nets of
+# every new, resized or moved cell again
 set setup [sta::worst_slack -max -corner slow]
 set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 if {$setup < $setup_aim || $hold < $hold_aim} {
-  repair_routed $setup_aim $hold_aim $platform/rcx_patterns.rules
-  extract_routed
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  if {$setup < $setup_aim} {
+    repair_setup $setup_aim
+  }
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_aim
+  read_sdc constraints/$design.sdc
+  detailed_placement
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  global_route -end_incremental
+  route_detail M2 $top_layer $build/eco_drc.rpt 900
+  progress "eco: $changed cells added, resized or moved by the timing repair, their nets routed again"
+  extract_routed $build/eco.spef
   measure_clock "after the timing ECO"
 } else {
   progress [format "eco: timing kept, setup %.1f ps and hold %.1f ps within their aims" $setup $hold]

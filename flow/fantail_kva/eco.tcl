@@ -15,4 +15,7 @@ set tile_aim 15.0
 # Keep 10 ps of setup and hold on the extracted wires
 set setup_aim 10.0
 set hold_aim 10.0
+
+# Route changed nets up to the level's top signal layer
+set top_layer M7
 source flow/common/eco.tcl

@@ -4,6 +4,7 @@ set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef bu
 set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib build/kva_tile/kva_tile_CORNER.lib]
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/common/parasitics.tcl
 read_db $build/eco.odb
 
 # Fill the gaps in the rows with plain fillers of each flavour, which hold no metal beside the rails
@@ -22,16 +23,8 @@ write_def $build/final.def
 write_verilog $build/final.v
 progress "finish: wrote $build/final.odb and final.def"
 
-# Give the mesh layers the extraction rules' resistance, which the platform leaves out
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
-# Extract the routed wires and time the top with the tree built, the one SPEF at each corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
+# Extract the routed wires and time the top with the tree built
+extract_routed $build/final.spef
 set ::clock_tree_built 1
 read_sdc constraints/fantail_kva.sdc
 

@@ -10,4 +10,7 @@ set spread_aim 40.0
 # Keep 10 ps of setup and hold on the extracted wires
 set setup_aim 10.0
 set hold_aim 10.0
+
+# Route changed nets up to the level's top signal layer
+set top_layer M5
 source flow/common/eco.tcl

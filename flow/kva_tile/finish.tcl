@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/common/parasitics.tcl
 read_db $build/eco.odb
 
 # Fill the gaps in the rows with plain fillers of each flavour, which hold no metal beside the rails
@@ -21,9 +22,7 @@ write_verilog $build/final.v
 progress "finish: wrote $build/final.odb and final.def"
 
 # Extract the routed wires and time the tile with the tree built
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_routed $build/final.spef
 set ::clock_tree_built 1
 read_sdc constraints/kva_tile.sdc
 check_constraints $build/finish_check_setup.rpt
