@@ -252,7 +252,8 @@ signoff-fantail_kva: gds-fantail_kva
 # a failure so that every check reports, and fails at the end.
 OWN_LEVEL_CHECKS := flat-timing skew targets scan-flush
 OWN_CHECK_GOALS := $(foreach check,$(OWN_LEVEL_CHECKS),$(foreach level,kva_tile fantail_kva,$(check)-$(level) $(check)-$(level)-fails)) \
-	xcheck-kva_tile xcheck-kva_tile-fails xcheck-fantail_kva xcheck-fantail_kva-fails check-floorplan-fantail_kva
+	xcheck-kva_tile xcheck-kva_tile-fails xcheck-fantail_kva xcheck-fantail_kva-fails check-floorplan-fantail_kva \
+	internal-checks-fantail_kva internal-checks-fantail_kva-fails
 .PHONY: own-checks
 own-checks:
 	$(MAKE) --keep-going $(OWN_CHECK_GOALS)
@@ -262,7 +263,8 @@ ifeq ($(MAKECMDGOALS),ci)
 MAKEFLAGS += --keep-going
 endif
 .PHONY: ci
-ci: tools-check signoff-sources place-kva_tile equiv-kva_tile check-floorplan-fails check-floorplan early-kva_tile early-fantail_kva scan-flush-kva_tile scan-flush-kva_tile-fails xcheck-kva_tile xcheck-kva_tile-fails xcheck-fantail_kva xcheck-fantail_kva-fails
+ci: tools-check signoff-sources place-kva_tile equiv-kva_tile check-floorplan-fails check-floorplan early-kva_tile early-fantail_kva scan-flush-kva_tile scan-flush-kva_tile-fails xcheck-kva_tile xcheck-kva_tile-fails xcheck-fantail_kva xcheck-fantail_kva-fails \
+	internal-checks-fantail_kva internal-checks-fantail_kva-fails
 
 # Remove the layout builds of both levels
 clean:
@@ -459,3 +461,6 @@ picture-fantail_kva-cells: $(TOP)/placed.odb
 
 # Hand-off views
 include flow/handoff.mk
+
+# Checks bound inside the top's testbench
+include tests/internal_checks.mk
