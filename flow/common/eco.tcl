@@ -104,9 +104,34 @@ proc measure_clock {label} {
     $label $early $late $clock_spread]
 }
 
+# Return every cell's master and place, to find what a round of edits changed
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+# Take the wires off every net of a cell that is new, resized or moved since a snapshot, so that
+# incremental routing lays them again, and return the number of such cells
+proc unroute_changed {before} {
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  return $changed
+}
+
 # Move the input of the tiles' clock root to the net up its branch whose arrival takes the tiles'
-# registers closest to the top's on average, where they lie more than an aim apart. Both nets
-# lose their wires and are routed again.
+# registers closest to the top's on average. Both nets lose their wires.
 proc retap_tiles {offset} {
   set block [ord::get_db_block]
   set input [[$block findInst tile_clk_root] findITerm A]
@@ -134,41 +159,98 @@ proc retap_tiles {offset} {
     progress "eco: tiles' clock root left on [$old getName], no net up its branch comes closer"
     return 0
   }
-  global_route -start_incremental
   $input disconnect
   $input connect $best
   foreach changed [list $old $best] {
     if {[$changed getWire] ne "NULL"} { odb::dbWire_destroy [$changed getWire] }
   }
-  global_route -end_incremental
   progress [format "eco: tiles' clock root moved from %s to %s, %.1f ps expected from the top's" \
     [$old getName] [$best getName] $best_error]
   return 1
+}
+
+# Delay each branch of the tiles' tree whose tiles' clock pins are reached more than an aim before
+# the latest branch's, by a copy of the branch's driver put ahead of it. One such stage adds about
+# 20 ps at the slow corner.
+proc pad_tile_branches {aim} {
+  set block [ord::get_db_block]
+  set branches [dict create]
+  foreach tile [get_cells -filter "ref_name == kva_tile" *] {
+    set name [get_full_name $tile]
+    set net [[[$block findInst $name] findITerm clk] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { dict lappend branches [[$iterm getInst] getName] $name }
+    }
+  }
+  set means [dict create]
+  dict for {driver tiles} $branches {
+    set times [lmap tile $tiles { get_property [get_pins $tile/clk] arrival_max_rise }]
+    dict set means $driver [expr {[tcl::mathop::+ {*}$times] / [llength $times] / 1.05}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set padded 0
+  dict for {driver mean} $means {
+    if {$latest - $mean <= $aim} continue
+    set inst [$block findInst $driver]
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    set net [odb::dbNet_create $block ${driver}_padded]
+    $net setSigType CLOCK
+    set pad [odb::dbInst_create $block [$inst getMaster] ${driver}_pad]
+    [$pad findITerm VDD] connect [$block findNet VDD]
+    [$pad findITerm VSS] connect [$block findNet VSS]
+    if {[$feed getWire] ne "NULL"} { odb::dbWire_destroy [$feed getWire] }
+    $input disconnect
+    [$pad findITerm A] connect $feed
+    [$pad findITerm Y] connect $net
+    $input connect $net
+    lassign [$inst getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    incr padded
+    progress [format "eco: branch %s of the tiles' tree padded, its tiles %.1f ps before the latest" $driver [expr {$latest - $mean}]]
+  }
+  if {!$padded} {
+    progress [format "eco: tiles' tree kept, its branches within %.1f ps" $aim]
+  }
+  return $padded
 }
 
 # Measure the routed clock
 extract_routed $build/eco.spef
 measure_clock "routed"
 report_stage_timing eco_before
-set rerouted 0
 
-# Bring the tiles' registers to the top's where they lie apart
-if {[info exists tile_aim] && abs($tile_mean - $register_mean) > $tile_aim} {
-  set rerouted [retap_tiles [expr {$tile_mean - $register_mean}]]
+# Bring the tiles' registers to the top's where they lie apart, and even out the tiles' branches
+if {[info exists tile_aim]} {
+  set before [cell_places]
+  global_route -start_incremental
+  set edits 0
+  if {abs($tile_mean - $register_mean) > $tile_aim} {
+    incr edits [retap_tiles [expr {$tile_mean - $register_mean}]]
+  }
+  incr edits [pad_tile_branches $branch_aim]
+  if {$edits} {
+    detailed_placement
+    unroute_changed $before
+  }
+  global_route -end_incremental
+  if {$edits} {
+    route_detail M2 $top_layer $build/eco_drc.rpt 900
+    extract_routed $build/eco.spef
+    measure_clock "after the clock ECO"
+  }
 }
 
-# Even out the clock trees where the typical slew or the spread miss their aims
-if {$clock_slew > $slew_aim || $clock_spread > $spread_aim} {
+# Even out the clock trees where the typical slew misses its aim, holding their skew. The spread
+# across the tiles is left to the moves above, since the tree repair does not count the tiles'
+# insertion delay and changed nothing on the top (run R14).
+if {$clock_slew > $slew_aim} {
   trim_clock_tree $slew_aim $spread_aim $platform/rcx_patterns.rules
-} else {
-  progress [format "eco: clock trees kept, slew within %.1f ps and spread within %.1f ps" $slew_aim $spread_aim]
-}
-
-# Route the moved nets and measure again
-if {$rerouted} {
-  route_detail M2 $top_layer $build/eco_drc.rpt 900
   extract_routed $build/eco.spef
-  measure_clock "after the clock ECO"
+  measure_clock "after the tree repair"
+} else {
+  progress [format "eco: clock trees kept, slew within %.1f ps" $slew_aim]
 }
 
 # Repair the setup and hold misses left on the extracted wires, legalize, and route the nets of
@@ -176,11 +258,7 @@ if {$rerouted} {
 set setup [sta::worst_slack -max -corner slow]
 set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 if {$setup < $setup_aim || $hold < $hold_aim} {
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  set before [cell_places]
   global_route -start_incremental
   if {$setup < $setup_aim} {
     repair_setup $setup_aim
@@ -189,17 +267,7 @@ if {$setup < $setup_aim || $hold < $hold_aim} {
   repair_timing -hold -hold_margin $hold_aim
   read_sdc constraints/$design.sdc
   detailed_placement
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-  }
+  set changed [unroute_changed $before]
   global_route -end_incremental
   route_detail M2 $top_layer $build/eco_drc.rpt 900
   progress "eco: $changed cells added, resized or moved by the timing repair, their nets routed again"

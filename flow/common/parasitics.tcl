@@ -5,7 +5,7 @@
 # extraction put clock arrivals up to 24 ps away from the sign-off's (run R14).
 proc extract_routed {spef} {
   global macro_lefs corners
-  set def [file rootname $spef].def
+  set def [file rootname $spef]_extract.def
   write_def $def
   exec env DEF=$def SPEF=$spef MACRO_LEFS=$macro_lefs openroad -no_splash -exit flow/common/extract.tcl \
     > [file rootname $spef]_extract.log 2>@1
