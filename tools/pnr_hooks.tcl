@@ -20,8 +20,3 @@ proc route_detail {bottom top report seconds} {
 proc trim_clock_tree {max_slew max_skew rules} {
   repair_clock_tree -max_slew $max_slew -max_skew $max_skew -no_timing -extract_args [list -ext_model_file $rules]
 }
-
-# Repair setup and hold on extracted wires, routing and extracting again after each round
-proc repair_routed {setup_margin hold_margin rules} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
-}
