@@ -237,16 +237,18 @@ early-kva_tile: $(TILE)/placed.odb
 early-fantail_kva: $(TOP)/synth.v
 	signoff run signoff/fantail_kva.toml --early $(TOP)/synth.v
 
-# Sign-off of the sources alone, and of whole levels; the whole runs fail until the flow reaches GDS
+# Sign-off of the sources alone, and of whole levels. The top's run follows the tile's, whose passed
+# run on the same GDS it checks. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 .PHONY: signoff signoff-sources signoff-kva_tile signoff-fantail_kva
+SIGNOFF_FLAGS ?=
 signoff: signoff-kva_tile signoff-fantail_kva equiv-fantail_kva own-checks
 signoff-sources:
 	signoff run signoff/kva_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/kva_tile
 	signoff run signoff/fantail_kva.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/fantail_kva
 signoff-kva_tile: final-kva_tile
-	signoff run signoff/kva_tile.toml
-signoff-fantail_kva: gds-fantail_kva
-	signoff run signoff/fantail_kva.toml
+	signoff run signoff/kva_tile.toml $(SIGNOFF_FLAGS)
+signoff-fantail_kva: gds-fantail_kva signoff-kva_tile
+	signoff run signoff/fantail_kva.toml $(SIGNOFF_FLAGS)
 
 # The project's own checks on the finished levels, each also on its damaged input. Make goes on past
 # a failure so that every check reports, and fails at the end.
