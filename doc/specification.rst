@@ -1190,16 +1190,21 @@ Power grid
 ----------
 
 The top's grid has M1 and M2 rails, M5 straps of 0.216 um at a 5.4 um pitch,
-M8 pairs of 2.0 um straps (horizontal) at a 10.8 um pitch and M9 pairs of
+M8 pairs of 0.64 um straps (horizontal) at a 3.6 um pitch and M9 pairs of
 3.2 um straps (vertical) at a 25.2 um pitch over the whole block. The M9
 straps are the top's power pins. Most of the drop lies in the via stacks from
-M5 to M8, so the M5 and M8 pitches are set by it. With 0.12 um M5 straps every
-10.8 um and M8 pairs every 21.6 um the flow's estimate on the placed top was
-8.5%, and with the grid above it is 2.5%. The M8 straps connect to the tiles'
-M5 straps through via stacks. Each SRAM's M4 supply pins are crossed by M5
-straps at a 2.16 um pitch, which reach the M8 mesh. The IR-drop budget assumes
-6 mW per SRAM. The static IR drop of a rail is divided as 1.0% in the tile and
-2.0% at the top, because the drops of the two levels add.
+M5 to M8, whose M6 and M7 pads are as tall as the M8 strap above them. The
+kit's rules allow no M6 shape taller than 640 nm, so the M8 straps are 0.64 um
+wide, with 8 rows of cuts at a 0.078 um pitch in each stack, and they stand
+three times as close as 2.0 um straps would, which keeps the cuts per area
+nearly the same. At that cut pitch no pad is an even multiple of 64 nm wide or
+tall, which the rules bar on M6 and M7. The M8 straps connect to the tiles' M5
+straps through the same stacks. Each SRAM's M4 supply pins are crossed by
+0.216 um M5 straps at a 2.16 um pitch, which reach the M8 mesh. The SRAMs' grid
+keeps one row clear above and below them, so the core's straps still reach the
+rails of the rows beside them. The IR-drop budget assumes 6 mW per SRAM. The
+static IR drop of a rail is divided as 1.0% in the tile and 2.0% at the top,
+because the drops of the two levels add.
 
 The block is fed from flip-chip bumps over its area, because a block of this
 power density in the middle of a die has no pads. The analysis assumes 16 um
@@ -1216,12 +1221,17 @@ Clock tree
 The ``clk`` tree enters at the middle of the north edge and runs as a trunk
 along the spine channel, from which short branches reach the west and east
 regions. The tiles' clock pins, in the middle of their spine edges, hang on a
-tree of their own under a buffer beside the ``clk`` pin, built after the
-register trees, so that it reaches them earlier by about the tiles' own
-insertion delay. All tiles have the same internal tree, so the skew between
-tiles comes from the top's branches alone. The ``axi_clk`` tree serves only the
-register block, and the tree builder balances it against the ``clk`` tree,
-because the paths between the domains are timed as ``clk`` paths.
+small tree of their own under a buffer amid the tiles, which is built first.
+The register tree's builder then takes that buffer as one of its sinks, counts
+the tiles' tree and the tiles' insertion delay from their timing models behind
+it, and balances the tiles' registers against the top's. Each SRAM is clocked
+by a buffer of its own, fed beside the leaf of the registers nearest its clock
+pin. All tiles have the same internal tree, so the skew between tiles comes
+from the top's branches alone. The ECO stage measures both on the extracted
+wires, delays any branch of the tiles' tree that is more than 10 ps early, and
+moves the tiles' buffer up the register tree where the tiles' registers lie
+more than 15 ps from the top's on average. The ``axi_clk`` tree serves only the
+register block.
 
 
 Budgets
