@@ -221,24 +221,33 @@ extract_routed $build/eco.spef
 measure_clock "routed"
 report_stage_timing eco_before
 
-# Bring the tiles' registers to the top's where they lie apart, and even out the tiles' branches
+# Route again the nets that a round of edits changed, and measure again on new parasitics
+proc finish_round {before label} {
+  global build top_layer
+  detailed_placement
+  unroute_changed $before
+  global_route -end_incremental
+  route_detail M2 $top_layer $build/eco_drc.rpt 900
+  extract_routed $build/eco.spef
+  measure_clock $label
+}
+
+# Even out the branches of the tiles' tree first, since the padding delays the tiles, and then
+# bring the tiles' registers to the top's where they lie apart
 if {[info exists tile_aim]} {
   set before [cell_places]
   global_route -start_incremental
-  set edits 0
-  if {abs($tile_mean - $register_mean) > $tile_aim} {
-    incr edits [retap_tiles [expr {$tile_mean - $register_mean}]]
+  if {[pad_tile_branches $branch_aim]} {
+    finish_round $before "after padding the tiles' branches"
+  } else {
+    global_route -end_incremental
   }
-  incr edits [pad_tile_branches $branch_aim]
-  if {$edits} {
-    detailed_placement
-    unroute_changed $before
-  }
-  global_route -end_incremental
-  if {$edits} {
-    route_detail M2 $top_layer $build/eco_drc.rpt 900
-    extract_routed $build/eco.spef
-    measure_clock "after the clock ECO"
+  set before [cell_places]
+  global_route -start_incremental
+  if {abs($tile_mean - $register_mean) > $tile_aim && [retap_tiles [expr {$tile_mean - $register_mean}]]} {
+    finish_round $before "after moving the tiles' root"
+  } else {
+    global_route -end_incremental
   }
 }
 
