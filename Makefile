@@ -257,7 +257,7 @@ OWN_CHECK_GOALS := $(foreach check,$(OWN_LEVEL_CHECKS),$(foreach level,kva_tile 
 	xcheck-kva_tile xcheck-kva_tile-fails xcheck-fantail_kva xcheck-fantail_kva-fails check-floorplan-fantail_kva \
 	internal-checks-fantail_kva internal-checks-fantail_kva-fails
 .PHONY: own-checks
-own-checks:
+own-checks: final-kva_tile gds-fantail_kva
 	$(MAKE) --keep-going $(OWN_CHECK_GOALS)
 
 # Continuous integration, which goes on past a failure so that every check reports
