@@ -255,7 +255,7 @@ signoff-fantail_kva: gds-fantail_kva signoff-kva_tile
 OWN_LEVEL_CHECKS := flat-timing skew targets scan-flush
 OWN_CHECK_GOALS := $(foreach check,$(OWN_LEVEL_CHECKS),$(foreach level,kva_tile fantail_kva,$(check)-$(level) $(check)-$(level)-fails)) \
 	xcheck-kva_tile xcheck-kva_tile-fails xcheck-fantail_kva xcheck-fantail_kva-fails check-floorplan-fantail_kva \
-	internal-checks-fantail_kva internal-checks-fantail_kva-fails
+	internal-checks-fantail_kva internal-checks-fantail_kva-fails sram-pins-fantail_kva sram-pins-fantail_kva-fails
 .PHONY: own-checks
 own-checks: final-kva_tile gds-fantail_kva
 	$(MAKE) --keep-going $(OWN_CHECK_GOALS)
@@ -460,6 +460,25 @@ picture-fantail_kva-cells: $(TOP)/placed.odb
 	  MACRO_LEFS="$(PLATFORM)/lef/fakeram_256x64.lef $(TILE)/kva_tile.lef" \
 	  klayout -zz -r flow/common/picture_cells.py > $(TOP)/picture_cells.log 2>&1 || { tail -20 $(TOP)/picture_cells.log; false; }
 	tail -1 $(TOP)/picture_cells.log
+
+# M4 spacing at the SRAMs' pin edge. Sign-off's deck marks M4.S.2 inside the kit's SRAM abstract,
+# whose signal pins stand 24 nm from its supply straps; this check runs the same deck on the top's
+# M4 and fails on any M4.S.2 marker outside those gaps, and its twin sees it fail on a shape added
+# 30 nm beside a wire.
+SRAM_PINS_RUN = python3 scripts/sram_pin_spacing.py --gds $(TOP)/final.gds --top fantail_kva --deck $(PLATFORM)/drc/asap7.lydrc
+.PHONY: sram-pins-fantail_kva sram-pins-fantail_kva-fails
+sram-pins-fantail_kva: $(TOP)/final.gds
+	@mkdir -p $(OWN_CHECKS)/sram_pins
+	@$(SRAM_PINS_RUN) --out $(OWN_CHECKS)/sram_pins > $(OWN_CHECKS)/sram_pins/check.log 2>&1 && status=0 || status=$$?; \
+	grep -E '^(PASS|FAIL|INFO) |^pin spacing' $(OWN_CHECKS)/sram_pins/check.log; exit $$status
+sram-pins-fantail_kva-fails: $(TOP)/final.gds
+	@mkdir -p $(OWN_CHECKS)/sram_pins_bad
+	@$(SRAM_PINS_RUN) --out $(OWN_CHECKS)/sram_pins_bad --damage > $(OWN_CHECKS)/sram_pins_bad/check.log 2>&1 && status=0 || status=$$?; \
+	grep -E '^pin spacing' $(OWN_CHECKS)/sram_pins_bad/check.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL M4.S.2' $(OWN_CHECKS)/sram_pins_bad/check.log; then \
+	  echo "sram-pins-fantail_kva-fails: the check passed a layout with an M4 shape 30 nm beside a wire"; exit 1; \
+	fi; \
+	echo "sram-pins-fantail_kva-fails: the added spacing fault was caught"
 
 # Hand-off views
 include flow/handoff.mk
