@@ -130,42 +130,78 @@ proc unroute_changed {before} {
   return $changed
 }
 
-# Move the input of the tiles' clock root to the net up its branch whose arrival takes the tiles'
-# registers closest to the top's on average. Both nets lose their wires.
-proc retap_tiles {offset} {
+# Return the mean clk latency of the top's registers, that of the tiles' registers, and the
+# spread over both, at the slow corner, as measure_clock counts them
+proc clock_figures {} {
+  set registers {}
+  set tiles {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks clk]] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
+    if {[get_property [get_property $cell liberty_cell] name] eq "fakeram_256x64"} continue
+    set latency [expr {[get_property $pin arrival_max_rise] / 1.05}]
+    if {[get_property $cell is_macro]} {
+      lappend tiles [expr {$latency + [tile_insertion [get_property $pin slew_max_rise]]}]
+    } else {
+      lappend registers $latency
+    }
+  }
+  set all [concat $registers $tiles]
+  list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}] \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+}
+
+# Move the input of the tiles' clock root to the net up its branch that gives the least spread of
+# clk's latency over the registers of both levels. The new load slows the whole tree below that
+# net, so each candidate is timed on estimated wires with the root on it, its change from the
+# standing net's estimate is added to the extracted spread, and the root moves only if that falls
+# by more than 5 ps. On one build a move judged by the tiles' mean alone slowed the top's registers
+# by 40 ps, left the tiles 40 ps early and widened the spread from 72.7 to 86.4 ps (run R18). Both
+# nets lose their wires.
+proc retap_tiles {extracted} {
   set block [ord::get_db_block]
   set input [[$block findInst tile_clk_root] findITerm A]
-  set here [expr {[get_property [get_pins tile_clk_root/A] arrival_max_rise] / 1.05}]
-  set net [$input getNet]
-  set best $net
-  set best_error [expr {abs($offset)}]
+  set old [$input getNet]
+  set candidates [list $old]
+  set net $old
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq ""} break
-    set upstream [[$driver findITerm A] getNet]
-    set arrival [expr {[get_property [get_pins [$driver getName]/A] arrival_max_rise] / 1.05}]
-    set error [expr {abs($offset - ($here - $arrival))}]
-    if {$error < $best_error} {
-      set best $upstream
-      set best_error $error
-    }
-    set net $upstream
+    set net [[$driver findITerm A] getNet]
+    lappend candidates $net
   }
-  set old [$input getNet]
-  if {$best eq $old} {
-    progress "eco: tiles' clock root left on [$old getName], no net up its branch comes closer"
-    return 0
+  set best $old
+  set best_spread $extracted
+  set standing 0.0
+  foreach candidate $candidates {
+    $input disconnect
+    $input connect $candidate
+    estimate_parasitics -placement
+    lassign [clock_figures] registers tiles spread
+    if {$candidate eq $old} {
+      set standing $spread
+    }
+    set expected [expr {$extracted + $spread - $standing}]
+    progress [format "eco: tiles' clock root on %s: spread %.1f ps expected, tiles' registers %+.1f ps from the top's on estimated wires" \
+      [$candidate getName] $expected [expr {$tiles - $registers}]]
+    if {$expected < $best_spread - 5.0} {
+      set best $candidate
+      set best_spread $expected
+    }
   }
   $input disconnect
   $input connect $best
+  if {$best eq $old} {
+    progress "eco: tiles' clock root left on [$old getName]"
+    return 0
+  }
   foreach changed [list $old $best] {
     if {[$changed getWire] ne "NULL"} { odb::dbWire_destroy [$changed getWire] }
   }
-  progress [format "eco: tiles' clock root moved from %s to %s, %.1f ps expected from the top's" \
-    [$old getName] [$best getName] $best_error]
+  progress "eco: tiles' clock root moved from [$old getName] to [$best getName]"
   return 1
 }
 
@@ -242,12 +278,17 @@ if {[info exists tile_aim]} {
   } else {
     global_route -end_incremental
   }
-  set before [cell_places]
-  global_route -start_incremental
-  if {abs($tile_mean - $register_mean) > $tile_aim && [retap_tiles [expr {$tile_mean - $register_mean}]]} {
-    finish_round $before "after moving the tiles' root"
-  } else {
-    global_route -end_incremental
+  if {abs($tile_mean - $register_mean) > $tile_aim} {
+    set before [cell_places]
+    global_route -start_incremental
+    if {[retap_tiles $clock_spread]} {
+      finish_round $before "after moving the tiles' root"
+    } else {
+      global_route -end_incremental
+      foreach corner $corners {
+        read_spef -corner $corner $build/eco.spef
+      }
+    }
   }
 }
 
