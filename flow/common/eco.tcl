@@ -130,81 +130,6 @@ proc unroute_changed {before} {
   return $changed
 }
 
-# Return the mean clk latency of the top's registers, that of the tiles' registers, and the
-# spread over both, at the slow corner, as measure_clock counts them
-proc clock_figures {} {
-  set registers {}
-  set tiles {}
-  foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks clk]] {
-    set cell [get_property $pin instance]
-    if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
-    if {[get_property [get_property $cell liberty_cell] name] eq "fakeram_256x64"} continue
-    set latency [expr {[get_property $pin arrival_max_rise] / 1.05}]
-    if {[get_property $cell is_macro]} {
-      lappend tiles [expr {$latency + [tile_insertion [get_property $pin slew_max_rise]]}]
-    } else {
-      lappend registers $latency
-    }
-  }
-  set all [concat $registers $tiles]
-  list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}] \
-    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
-}
-
-# Move the input of the tiles' clock root to the net up its branch that gives the least spread of
-# clk's latency over the registers of both levels. The new load slows the whole tree below that
-# net, so each candidate is timed on estimated wires with the root on it, its change from the
-# standing net's estimate is added to the extracted spread, and the root moves only if that falls
-# by more than 5 ps. On one build a move judged by the tiles' mean alone slowed the top's registers
-# by 40 ps, left the tiles 40 ps early and widened the spread from 72.7 to 86.4 ps (run R18). Both
-# nets lose their wires.
-proc retap_tiles {extracted} {
-  set block [ord::get_db_block]
-  set input [[$block findInst tile_clk_root] findITerm A]
-  set old [$input getNet]
-  set candidates [list $old]
-  set net $old
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} break
-    set net [[$driver findITerm A] getNet]
-    lappend candidates $net
-  }
-  set best $old
-  set best_spread $extracted
-  set standing 0.0
-  foreach candidate $candidates {
-    $input disconnect
-    $input connect $candidate
-    estimate_parasitics -placement
-    lassign [clock_figures] registers tiles spread
-    if {$candidate eq $old} {
-      set standing $spread
-    }
-    set expected [expr {$extracted + $spread - $standing}]
-    progress [format "eco: tiles' clock root on %s: spread %.1f ps expected, tiles' registers %+.1f ps from the top's on estimated wires" \
-      [$candidate getName] $expected [expr {$tiles - $registers}]]
-    if {$expected < $best_spread - 5.0} {
-      set best $candidate
-      set best_spread $expected
-    }
-  }
-  $input disconnect
-  $input connect $best
-  if {$best eq $old} {
-    progress "eco: tiles' clock root left on [$old getName]"
-    return 0
-  }
-  foreach changed [list $old $best] {
-    if {[$changed getWire] ne "NULL"} { odb::dbWire_destroy [$changed getWire] }
-  }
-  progress "eco: tiles' clock root moved from [$old getName] to [$best getName]"
-  return 1
-}
-
 # Delay each branch of the tiles' tree whose tiles' clock pins are reached more than an aim before
 # the latest branch's, by a copy of the branch's driver put ahead of it. One such stage adds about
 # 20 ps at the slow corner.
@@ -268,27 +193,16 @@ proc finish_round {before label} {
   measure_clock $label
 }
 
-# Even out the branches of the tiles' tree first, since the padding delays the tiles, and then
-# bring the tiles' registers to the top's where they lie apart
-if {[info exists tile_aim]} {
+# Even out the branches of the tiles' tree. The tiles' root stays where the tree builder put it:
+# moving it up the register tree slowed the whole tree through the added load, and on one build
+# widened the spread from 72.7 to 86.4 ps and cost 30 ps of setup (run R14).
+if {[info exists branch_aim]} {
   set before [cell_places]
   global_route -start_incremental
   if {[pad_tile_branches $branch_aim]} {
     finish_round $before "after padding the tiles' branches"
   } else {
     global_route -end_incremental
-  }
-  if {abs($tile_mean - $register_mean) > $tile_aim} {
-    set before [cell_places]
-    global_route -start_incremental
-    if {[retap_tiles $clock_spread]} {
-      finish_round $before "after moving the tiles' root"
-    } else {
-      global_route -end_incremental
-      foreach corner $corners {
-        read_spef -corner $corner $build/eco.spef
-      }
-    }
   }
 }
 
