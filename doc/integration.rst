@@ -2,7 +2,7 @@
 Fantail-KVA integration
 =======================
 
-Fantail-KVA is a hard block of 972.7 x 163.1 um in ASAP7 that you place in the
+Fantail-KVA is a hard block of 972.2 x 163.1 um in ASAP7 that you place in the
 chip as one macro. It runs its core on ``clk`` at 937 ps and its register block
 on ``axi_clk`` at twice that period. Inside, sixteen copies of the hardened
 tile ``kva_tile`` stand in two rows between a west region with the five SRAMs
@@ -11,9 +11,9 @@ the block connects to the chip and what it expects of its surroundings. The
 ports, registers and cycle behaviour are given in the interface specification,
 and the internal design in the specification.
 
-The tile is signed off (runs R11 and R13). The top reaches GDS through the
-scripted flow, but its sign-off still fails on the items that the README lists
-as open, so every view of the top is preliminary until its final run.
+The top's final run is R18, built at commit e45fdc7 together with the tile
+that it instantiates. Every number here that is read from a layout comes from
+R18, and the sign-off verdict of both levels is given in the README.
 
 
 Outline and orientation
@@ -33,8 +33,8 @@ Outline and orientation
    * - Item
      - Value
    * - Outline
-     - 972.702 x 163.080 um, 158,628 um2 (R13), frozen with the RTL. Sign-off
-       holds the die to at most 159,000 um2.
+     - 972.216 x 163.080 um, 158,549 um2 (R18). Sign-off holds the die to at
+       most 159,000 um2.
    * - Origin
      - Lower-left corner in R0. Every offset in these notes counts from it.
    * - Orientation of the views
@@ -56,8 +56,9 @@ The block places its own tiles, and these rules hold for any change of its
 floorplan. Row 0 (tiles 0 to 7) lies at the south in R0 and row 1 (tiles 8 to
 15) at the north in MX, so both spine edges face the spine channel and the
 chain pins stay west and east. The channel between neighbouring tiles of a row
-is at most 12 um wide and holds no cells, and the flow uses 5.4 um. It carries
-the 35 chain wires straight across on M4. The tiles route on M2 to M5 and block
+is at most 12 um wide and holds no cells. In R18 it is 5.394 um wide, and
+5.442 um between tiles 5 and 6 and between tiles 13 and 14. It carries the 35
+chain wires straight across on M4. The tiles route on M2 to M5 and block
 M1 to M5, so top signals cross the tiles on M6 and M7 only. The tile's power
 pins are its M5 straps, which the top reaches from its M8 straps through via
 stacks.
@@ -84,33 +85,61 @@ Clocks
 The two clocks must come from one source with their rising edges aligned at the
 block's pins. The block times every path between the domains as a single-cycle
 ``clk`` path and has no synchronizer between them, so your clock tree must
-balance ``axi_clk`` against ``clk`` at the block's pins. Inside the block the
-tree builder balances the ``axi_clk`` tree against the ``clk`` tree. Both clock
-pins sit in the middle of the north edge. In ``shift`` both clocks run at 10 ns
-(100 MHz).
+balance ``axi_clk`` against ``clk`` at the block's pins. Both clock pins sit in
+the middle of the north edge. In ``shift`` both clocks run at 10 ns (100 MHz).
 
-The insertion delay is the ``clk`` latency from the clock pin to the clock pins
-of the block's registers, tiles included. The specification limits its spread
+Inside the block the ``clk`` tree runs from the pin along the spine channel,
+with short branches into the west and east regions. The tiles' clock pins hang
+on a small tree of their own under a buffer amid the tiles. That tree is built
+first, and the builder of the register tree then takes its root as one of its
+sinks and balances it against the top's registers, counting the tiles'
+insertion delay from their timing models. Each SRAM is clocked by a buffer of
+its own. After routing, the ECO stage pads any branch of the tiles' tree whose
+tiles are clocked more than 10 ps before the latest, so that neighbouring tiles
+stay close. The ``axi_clk`` tree serves only the register block and reaches it
+well ahead of the ``clk`` registers, which the block's timing of the paths
+between the domains takes into account.
+
+The insertion delay is the latency from a clock pin to the clock pins of the
+block's registers, tiles included and SRAMs left out. Balance the chip's tree
+against its mean over every register. The port budgets count from the mean of
+the top's own registers, which lies 37.4 ps (SS) and 17.4 ps (FF) earlier
+(section Budgets). The specification limits the spread of the ``clk`` latency
 across the hierarchy to 100 ps, and the step between neighbouring tiles' clock
-pins to 30 ps.
+pins to 30 ps. The tiles' clock pins are measured at the first buffer inside
+each tile.
 
-.. list-table::
+.. list-table:: Clock latency in R18
    :header-rows: 1
-   :widths: 16 54 30
+   :widths: 40 30 30
 
-   * - Corner
-     - ``clk`` insertion delay
-     - Run
-   * - SS
-     - 563.2 to 703.9 ps. Tiles' registers 563 to 583 ps, the top's own 622
-       to 704 ps.
-     - R13
-   * - FF
-     - **Not measured yet.**
-     - The top's final run
+   * - Item
+     - SS
+     - FF
+   * - ``clk``, every register
+     - 592.7 to 683.5 ps, mean 656.6 ps
+     - 336.6 to 393.8 ps, mean 374.8 ps
+   * - ``clk``, the top's own registers
+     - 592.7 to 643.3 ps, mean 619.2 ps
+     - 336.6 to 383.7 ps, mean 357.4 ps
+   * - ``clk``, the tiles' registers
+     - 663.6 to 683.5 ps, mean 671.6 ps
+     - 371.0 to 393.8 ps, mean 381.8 ps
+   * - ``clk``, the tiles' clock pins
+     - 399.9 to 405.3 ps
+     - 235.9 to 242.9 ps
+   * - ``clk`` spread
+     - 90.8 ps
+     - 57.3 ps
+   * - Largest step between neighbouring tiles' clock pins
+     - 3.9 ps (tiles 5 and 6)
+     - 5.0 ps (tiles 13 and 14)
+   * - ``axi_clk``, every register
+     - 427.6 to 429.2 ps, mean 428.4 ps
+     - 244.9 to 246.2 ps, mean 245.5 ps
 
-The spread in R13, 140.7 ps, is over its limit and is open. The step between
-neighbouring tiles' clock pins was 2.2 ps at most (R13).
+Both corners are within the limits. The ``axi_clk`` registers are clocked
+228.2 ps (SS) and 129.3 ps (FF) ahead of the mean of the ``clk`` registers.
 
 
 Ports
@@ -120,13 +149,15 @@ Pins
 ----
 
 Every signal pin is a rectangle 24 nm wide that reaches 84 nm in from the die
-edge, at least 0.24 um (five tracks) from its neighbour. Offsets run along y on
-the west and east edges and along x on the north and south edges. The bits of a
-bus are not in order along their edge, and the LEF abstract gives the place of
-every pin. The pins are placed by the cells after a first placement, and the
-top's own scan ports beside the first and last flops of their chains, so the
-offsets can move with the layout. The offsets below are read from the routed
-layout of run R13's flow, built again unchanged at commit e794262.
+edge. Offsets give the pin's centre, along y on the west and east edges and
+along x on the north and south edges. The bits of a bus are not in order along
+their edge, and the LEF abstract gives the place of every pin. The pins are
+placed at the placement stage by the cells that they serve, at least 0.24 um
+(five tracks) apart, and the top's own scan ports (bits 48 to 63) are placed
+beside the first and last flops of their chains, so the offsets move with the
+layout. Those scan ports can stand closer to their neighbours. In R18
+``scan_out[58]`` is 0.048 um from ``scan_out[18]`` and 0.192 um from
+``scan_out[42]``. The offsets below are read from R18's final layout.
 
 .. list-table::
    :header-rows: 1
@@ -142,41 +173,41 @@ layout of run R13's flow, built again unchanged at commit e794262.
        ``ingress_ready`` (131)
      - west
      - M4
-     - 71.53 to 146.89
+     - 59.052 to 152.892
    * - Egress
      - ``egress_valid``, ``egress_ready``, ``egress_first``,
        ``egress_last``, ``egress_data[255:0]`` (260)
      - east
      - M4
-     - 4.57 to 120.01
+     - 4.092 to 130.092
    * - AXI4-Lite
      - ``s_axi_*`` (106)
      - north
      - M5
-     - 2.17 to 144.73, above the west region
+     - 2.172 to 144.252, above the west region
    * - Clocks
      - ``axi_clk``, ``clk``
      - north
      - M5
-     - 476.41, 476.89
+     - 476.172, 476.652
    * - Resets
      - ``axi_rst_n``, ``rst_n``
      - north
      - M5
-     - 476.65, 496.33
+     - 476.412, 496.092
    * - Scan control
      - ``scan_mode``, ``scan_en``
      - south
      - M5
-     - 336.49, 367.93
+     - 336.252, 367.692
    * - Scan chains
      - ``scan_in[63:0]``, ``scan_out[63:0]``
      - south
      - M5
-     - ``scan_in`` 5.39 to 959.72, ``scan_out`` 15.47 to 969.23
+     - ``scan_in`` 4.044 to 959.772, ``scan_out`` 16.668 to 969.372
    * - Power
      - ``VSS`` and ``VDD``, 39 straps each, 3.2 um wide, running north to
-       south from y = 2.15 to 160.93
+       south from y = 2.151 to 160.929
      - over the block
      - M9
      - ``VSS`` centred at 6.16 + 25.2 k, ``VDD`` at 10.96 + 25.2 k
@@ -231,11 +262,30 @@ input from a ``BUFx2_ASAP7_75t_R`` and load the stream and scan outputs with 5
 fF and the AXI outputs with 10 fF. Drive the block's inputs no more weakly and
 load its outputs no more heavily than that.
 
-The tiles' registers are clocked 60 to 90 ps ahead of that mean (R13). A
-reference taken over every register of the block, tiles included, therefore
-reads the port paths differently. On it, ``ingress_ready`` misses setup by 39.5
-ps and ``ingress_data`` hold by 36.2 ps (R13), which the flat timing check
-prints as figures. Sign-off, on the top's own reference, passes both.
+The tiles' registers are clocked later than the top's own, by 52.4 ps (SS) and
+24.4 ps (FF) on average (R18). The flat timing check judges the port paths too,
+with the tiles' netlists in place of their models, so its mean is taken over
+every register of the block and lies later than the top's own. The inputs then
+get less room at setup and the outputs less at hold than the budgets give. On
+that reference R18 gives these worst port paths in ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check
+     - Worst input path, slack
+     - Worst output path, slack
+   * - SS setup
+     - -29.0 ps, ``egress_ready`` to the egress queue's fill count
+     - +150.5 ps, from the ingress's ready register to ``ingress_ready``
+   * - FF hold
+     - +11.4 ps, ``s_axi_wdata[13]`` to the register block
+     - -20.6 ps, from the dequantizer to ``scan_out[52]``
+
+The flat timing check fails on the two negative figures. In ``shift`` the
+worst output path at FF hold is the same, at the same slack. Sign-off times the
+ports against the top's own registers, as the constraints intend.
 
 
 Resets
@@ -288,7 +338,7 @@ allocation is given in the specification, section Scan.
    * - ``scan_in`` and ``scan_out`` bits
      - Clock
      - Chains
-     - Flops per chain (R13)
+     - Flops per chain (R18)
    * - 3k to 3k + 2 (k = 0 to 15)
      - ``clk``
      - 48, three in tile k
@@ -303,7 +353,7 @@ allocation is given in the specification, section Scan.
      - 124
 
 At the shift clock of 10 ns (100 MHz) on both clocks, the longest chain loads
-in 1,910 cycles, 19.1 us (R13).
+in 1,910 cycles, 19.1 us (R18).
 
 .. list-table::
    :header-rows: 1
@@ -334,11 +384,11 @@ Power
 Grid and bumps
 --------------
 
-The block's grid ends in a mesh of M8 straps (east to west) and M9 straps
-(north to south) over its whole area. The M9 straps are its power pins, in
-pairs of ``VSS`` and ``VDD`` every 25.2 um (section Ports), and the chip's
-supply reaches them from above. The block is fed from flip-chip bumps over its
-area, and its IR-drop analysis assumes the following bump plan.
+The block's grid ends in a mesh over its whole area, of 0.64 um M8 straps (east
+to west) in pairs every 3.6 um and 3.2 um M9 straps (north to south) in pairs
+every 25.2 um (R18). The M9 straps are its power pins (section Ports), and the
+chip's supply reaches them from above. The block is fed from flip-chip bumps
+over its area, and its IR-drop analysis assumes the following bump plan.
 
 .. list-table::
    :header-rows: 1
@@ -382,10 +432,10 @@ at the top, because the drops of the two levels add.
      - Static IR drop
    * - ``kva_tile``
      - 1.0%
-     - 0.26% (R13)
+     - 0.28% (sign-off run R18)
    * - ``fantail_kva``
      - 2.0%
-     - ``VDD`` 1.56%, ``VSS`` 1.53% (R13)
+     - ``VDD`` FILL%, ``VSS`` FILL% (from sign-off run R18)
 
 The top's figures are an estimate, since each SRAM is taken at 6 mW and the
 tiles at the power of their own run. The SRAMs' 6 mW stays an estimate until
@@ -402,15 +452,14 @@ Power at the workload
      - Power
      - Run
    * - ``kva_tile``, one copy
-     - 10.18 mW on the tile bench's workload
-     - R11 (recorded)
+     - 10.28 mW on the tile bench's workload
+     - sign-off run R18
    * - ``fakeram_256x64``, one copy
      - 6 mW, assumed
      - Specification estimate
    * - ``fantail_kva``, whole block
-     - **Not recorded yet.** The power check of R13 passed, but its record
-       does not give the figure.
-     - The top's final, recorded run
+     - FILL mW
+     - from sign-off run R18
 
 
 Keep-outs

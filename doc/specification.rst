@@ -1021,19 +1021,20 @@ allows a synthesized netlist up to 1.5 times the ceiling.
      - 24,000
      - 18,000
      - 36,000
-     - 17,572 (R13)
+     - 17,572 (R13, R18)
    * - ``fantail_kva`` own logic
      - 36,000
      - 72,000
      - 144,000
-     - 70,678 (R10, R13)
+     - 70,462 (R18)
 
 The tile is smaller than estimated because its eight-lane datapath is. It holds
 4,467 flops. ``LANES`` stays at 8, since no other lane count keeps up with the
 ingress.
 
 The top's own logic came down from 87,860 cells at the first synthesis to
-70,678 after three rounds of reductions. The estimate left out or undercounted
+70,678 after three rounds of reductions, and synthesis against the tile's
+final timing models gives 70,462 (R18). The estimate left out or undercounted
 these items:
 
 * The exact dequantizer. Each of the 32 elements forms code x scale + zero
@@ -1071,11 +1072,11 @@ outline, so a change that would grow it fails sign-off.
      - ``die_area_um2`` goal
    * - ``kva_tile``
      - 93.15 x 67.5 um
-     - 6,287.6 um2 (R13)
+     - 6,287.6 um2 (R13, R18)
      - at most 6,300 um2
    * - ``fantail_kva``
-     - 972.7 x 163.1 um
-     - 158,628 um2 (R13)
+     - 972.2 x 163.1 um
+     - 158,549 um2 (R18)
      - at most 159,000 um2
 
 Tile outline
@@ -1158,7 +1159,9 @@ leaf at two thirds.
      - 8 rows and 40 sites on each side, for the pins.
 
 The core is 968.4 x 158.76 um, two tile heights and the spine channel high,
-and the die adds the margins to give the top outline of 972.7 x 163.1 um (R13).
+and the die adds the margins to give the top outline of 972.2 x 163.1 um (R18;
+972.7 um wide in R13, before the tile's timing models changed the synthesized
+west and east regions slightly).
 The first top floorplan was 1001.7 x 150.1 um (run R3). Since then the
 reductions of the logic have narrowed the regions, and the spine channel has
 grown to 88 rows for its buses (run R9).
