@@ -27,6 +27,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--damage", action="store_true",
                     help="add an M4 shape 30 nm beside a wire east of the SRAMs, to see the check fail")
 args = parser.parse_args()
+args.out = os.path.abspath(args.out)
 os.makedirs(args.out, exist_ok=True)
 
 # Keep the M4 shapes alone, flat, and find each SRAM's pin edge
@@ -74,7 +75,7 @@ run = subprocess.run(["klayout", "-b", "-r", args.deck, "-rd", f"in_gds={m4_gds}
                      stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
 with open(os.path.join(args.out, "deck.log"), "w") as log:
     log.write(run.stdout)
-if run.returncode != 0 or not os.path.exists(report):
+if run.returncode != 0 or not os.path.exists(report) or "ERROR" in run.stdout:
     sys.exit(f"FAIL deck: exit {run.returncode}, see {args.out}/deck.log")
 
 
