@@ -435,7 +435,7 @@ at the top, because the drops of the two levels add.
      - 0.28% (sign-off run R18)
    * - ``fantail_kva``
      - 2.0%
-     - ``VDD`` FILL%, ``VSS`` FILL% (from sign-off run R18)
+     - ``VDD`` 1.21%, ``VSS`` 1.14% (sign-off run R18)
 
 The top's figures are an estimate, since each SRAM is taken at 6 mW and the
 tiles at the power of their own run. The SRAMs' 6 mW stays an estimate until
@@ -454,12 +454,16 @@ Power at the workload
    * - ``kva_tile``, one copy
      - 10.28 mW on the tile bench's workload
      - sign-off run R18
+   * - ``kva_tile``, all 16 copies
+     - 164.4 mW
+     - sign-off run R18
    * - ``fakeram_256x64``, one copy
      - 6 mW, assumed
      - Specification estimate
    * - ``fantail_kva``, whole block
-     - FILL mW
-     - from sign-off run R18
+     - 273.8 mW at TT, with each tile at its own run's 10.28 mW; the SRAMs'
+       share is an estimate, since their Liberty has a typical view only
+     - sign-off run R18
 
 
 Keep-outs

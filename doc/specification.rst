@@ -1240,8 +1240,8 @@ register block.
 Budgets
 =======
 
-Measured figures come from the runs listed in the run table. A dash means not
-yet measured.
+Measured figures come from the runs listed in the run table, here the final
+run R18.
 
 .. list-table::
    :header-rows: 1
@@ -1254,42 +1254,45 @@ yet measured.
    * - Cells
      - Tile about 18,000 and top's own logic about 72,000 (section Sizes)
      - Synthesis count, sign-off size
-     - Tile 17,593, top 71,279
+     - Tile 17,572, top 70,462 (R18)
    * - Utilization
      - 52% starting, tile and top logic regions
      - Floorplan check script
-     - Tile 54.0% after placement (R4)
+     - Tile 53.9% after placement; top regions 52.1% west, 21.2% spine
+       channel, 56.4% east (R18)
    * - SLVT cells
      - At most 32% of cells at each level
      - Own script
-     - Tile 0.0% (R4)
+     - 0.0% at both levels (R18)
    * - Clock skew
      - 100 ps across the hierarchy, 30 ps between neighbouring tiles' clock
        pins
      - Flat skew script
-     - ``-``
+     - 90.8 ps across the hierarchy, 3.9 ps between neighbouring tiles
+       (R18)
    * - Static IR drop
      - 3% per rail in total, 1.0% in the tile and 2.0% at the top, with 6 mW
        per SRAM
      - Sign-off IR check at each level
-     - ``-``
+     - Tile 0.28%, top 1.21% on VDD and 1.14% on VSS (R18)
    * - Tile chain latency
      - 5 cycles in every instance (``chain_latency_cycles``)
      - Tile testbench on RTL and netlists
-     - 5 on RTL
+     - 5 on RTL and both netlists (R18)
    * - Throughput
      - ``token_cycles_x100`` at most 950, exactly 950 in the workload
      - Top testbench, workload run
-     - 950 on RTL
+     - 950 on RTL (R18)
    * - Switch stall
      - ``switch_cycles`` at most 287 (section Switch bound)
      - Top testbench, workload run
-     - 287 on RTL
+     - 287 on RTL (R18)
    * - Scan chains
      - At most 2,000 flops each, one clock domain each
      - Chain-length check, scan shift simulation
-     - Tile 3 x 1,489 (R4)
+     - Tile 3 x 1,489; top 14 x 1,910, 1,900 and 124 (R18)
    * - Tile port budget
      - 60% of the period outside, hold padded for 30 ps of skew
      - Tile timing, flat hold timing at FF
-     - ``-``
+     - Across tile boundaries at least +29.9 ps hold at FF and +124.5 ps
+       setup at SS (R18)

@@ -164,3 +164,76 @@ tree is shown for information only. Area is the placed standard-cell area.
      - 0 (router); 1,492 deck markers in 3 rules
      - 18,944
      - :doc:`r13_top_final_signoff`
+   * - R14
+     - fantail_kva
+     - e794262 to d8f6679
+     - trials from placement to GDS, partial sign-off
+     - +11.4 (flow, bba461f)
+     - 0
+     - -4.1 FF (sign-off, bba461f), then +11.0 FF (flow)
+     - not judged
+     - 0 (router)
+     - n/a
+     - :doc:`r14_clock_skew`
+   * - R15
+     - fantail_kva
+     - e794262 to bba461f
+     - trials through routing
+     - n/a
+     - n/a
+     - n/a
+     - not judged
+     - 0 (router)
+     - n/a
+     - :doc:`r15_clock_slew`
+   * - R16
+     - fantail_kva
+     - 4506557 (grid)
+     - trials to GDS, IR check and deck windows
+     - +28.8 (flow)
+     - 0
+     - +5.5 FF (flow)
+     - 2,268 tracks over the reserve
+     - 0 (router); no M6.W.2 or M7.W.3 in the windows
+     - n/a
+     - :doc:`r16_power_grid_drc`
+   * - R17
+     - fantail_kva
+     - 8ee1540
+     - sign-off's mutants check, bench runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r17_top_mutants`
+   * - R18
+     - both
+     - e45fdc7
+     - clean checkout to GDS, full sign-off of both levels, own checks, hand-off views (tile SIGNOFF PASS; top SIGNOFF FAIL: clocks and record on stale pending rows, drc open)
+     - +16.8 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - not judged
+     - 0 (router); 216 deck markers in 1 rule, all in the SRAM abstract
+     - 19,065
+     - :doc:`r18_release_signoff`
+
+Run times of the release
+------------------------
+
+At commit e45fdc7, each from a clean clone with an empty ``build/``, on the
+15-core machine with other work running beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Time
+   * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R18)
+     - 6,299 s
+   * - ``make handoff``
+     - 1,552 s
+   * - ``.ci/run`` (``make ci``, empty ``HOME``), at 5110393
+     - 1,290 s
