@@ -24,8 +24,10 @@ checks fail (see below). The RTL is frozen at commit b949d20.
 
 All figures come from run R18: `make -j3 signoff SIGNOFF_FLAGS=--record` from a
 clean checkout of commit e45fdc7, with an empty `build/` (records in
-[runs/README.rst](runs/README.rst)). Release 1.0 is the commit that adds these
-records and documents to e45fdc7, whose build inputs it leaves unchanged.
+[runs/README.rst](runs/README.rst)). Release 1.0 is the commit that lands these
+records and documents. Beside them it differs from e45fdc7 only in the pending
+list, whose stale clock and record rows it removes, and in a path fix of the SRAM
+pin-spacing check (5110393), which was then run by hand on R18's GDS.
 
 | Target | Specification | Measured in R18 |
 |---|---|---|
