@@ -170,6 +170,19 @@ What failed or stays open
   nothing on the top, whose spread across the tiles it does not see. On a tile
   trial it was first set off by a slow-corner slew aim and took FF hold from
   10.5 ps to 2.2 ps, so it now runs for a typical slew over 55 ps alone.
-* The tiles' registers stay about 17 ps after the top's on average, above the
-  ECO's aim of 15 ps, because no net of the tree arrives in between.
-* The final figures come from the full build and sign-off run R18.
+* The move of the tiles' root did not hold up in the release build. Judged by
+  the tiles' mean arrival, it moved the root to ``clknet_0_clk`` again; the
+  added load on that net slowed the top's registers by about 40 ps, left the
+  tiles 40 ps early, widened the spread from 72.7 ps to 86.4 ps and took setup
+  to -13.8 ps. Judged by the spread on estimated wires, it foretold 66.3 ps for
+  the same move, against the 86.4 ps that extraction gave. The move was taken
+  out of the flow; the padding of early branches stays.
+* In the release run R18 the spread is 90.8 ps (the top's registers 592.7 to
+  643.3 ps, the tiles' 663.6 to 683.5 ps) and neighbouring tiles lie 3.9 ps
+  apart, so the skew check passes. The tiles' registers come 52 ps after the
+  top's on average, and on the flat reference, whose port budgets count from
+  the mean over both levels, ``egress_ready`` misses setup by 29.0 ps at SS and
+  ``scan_out[52]`` hold by 20.6 ps at FF. This stays open under
+  ``flat_port_timing``. A tiles' tree that reaches their pins sooner, for
+  example a trunk of its own on the upper clock layers from the clock pin,
+  would remove the offset at its cause.
