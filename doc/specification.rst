@@ -1231,10 +1231,10 @@ it, and balances the tiles' registers against the top's. Each SRAM is clocked
 by a buffer of its own, fed beside the leaf of the registers nearest its clock
 pin. All tiles have the same internal tree, so the skew between tiles comes
 from the top's branches alone. The ECO stage measures both on the extracted
-wires, delays any branch of the tiles' tree that is more than 10 ps early, and
-moves the tiles' buffer up the register tree where the tiles' registers lie
-more than 15 ps from the top's on average. The ``axi_clk`` tree serves only the
-register block.
+wires and delays any branch of the tiles' tree that is more than 10 ps early.
+In run R18 the tiles' registers still come 52 ps after the top's on average at
+SS, within the 100 ps across the hierarchy. The ``axi_clk`` tree serves only
+the register block.
 
 
 Budgets
