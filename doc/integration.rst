@@ -22,7 +22,7 @@ Outline and orientation
 .. figure:: images/fantail_kva_routed.png
    :width: 100%
 
-   The routed block in R0, run R13. The SRAMs stand in the west region, the
+   The routed block in R0, run R18. The SRAMs stand in the west region, the
    two tile rows lie north and south of the spine channel, and the east region
    holds the output side.
 
