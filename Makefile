@@ -61,7 +61,7 @@ $(TILE)/route.stamp: $(TILE)/cts.odb flow/kva_tile/route.tcl $(FLOW_COMMON) $(PN
 	$(stamp)
 $(TILE)/routed.odb: $(TILE)/route.stamp
 	BUILD_DIR=$(TILE) $(call run_pnr,flow/kva_tile/route.tcl,$(TILE)/route.log)
-$(TILE)/eco.stamp: $(TILE)/routed.odb flow/kva_tile/eco.tcl flow/common/eco.tcl $(FLOW_COMMON) $(PNR_HOOKS) constraints/kva_tile.sdc FORCE
+$(TILE)/eco.stamp: $(TILE)/routed.odb flow/kva_tile/eco.tcl flow/common/eco.tcl flow/common/clock_balance.tcl $(FLOW_COMMON) $(PNR_HOOKS) constraints/kva_tile.sdc FORCE
 	$(stamp)
 $(TILE)/eco.odb: $(TILE)/eco.stamp
 	BUILD_DIR=$(TILE) $(call run_pnr,flow/kva_tile/eco.tcl,$(TILE)/eco.log)
@@ -142,7 +142,7 @@ pdn-fantail_kva: $(TOP)/pdn.odb
 place-fantail_kva: $(TOP)/placed.odb
 
 # Top clock tree, routing and finish
-$(TOP)/cts.stamp: $(TOP)/placed.odb flow/fantail_kva/cts.tcl $(TOP_FLOW) $(PNR_HOOKS) constraints/fantail_kva.sdc FORCE
+$(TOP)/cts.stamp: $(TOP)/placed.odb flow/fantail_kva/cts.tcl flow/common/clock_balance.tcl $(TOP_FLOW) $(PNR_HOOKS) constraints/fantail_kva.sdc FORCE
 	$(stamp)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	BUILD_DIR=$(TOP) $(call run_pnr,flow/fantail_kva/cts.tcl,$(TOP)/cts.log)
@@ -152,7 +152,7 @@ $(TOP)/route.stamp: $(TOP)/cts.odb flow/fantail_kva/route.tcl $(TOP_FLOW) $(PNR_
 $(TOP)/routed.odb: $(TOP)/route.stamp
 	BUILD_DIR=$(TOP) $(call run_pnr,flow/fantail_kva/route.tcl,$(TOP)/route.log)
 
-$(TOP)/eco.stamp: $(TOP)/routed.odb flow/fantail_kva/eco.tcl flow/common/eco.tcl $(TOP_FLOW) $(PNR_HOOKS) constraints/fantail_kva.sdc FORCE
+$(TOP)/eco.stamp: $(TOP)/routed.odb flow/fantail_kva/eco.tcl flow/common/eco.tcl flow/common/clock_balance.tcl $(TOP_FLOW) $(PNR_HOOKS) constraints/fantail_kva.sdc FORCE
 	$(stamp)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	BUILD_DIR=$(TOP) $(call run_pnr,flow/fantail_kva/eco.tcl,$(TOP)/eco.log)

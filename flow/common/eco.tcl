@@ -5,36 +5,10 @@ source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/common/parasitics.tcl
 source tools/pnr_hooks.tcl
+source flow/common/clock_balance.tcl
 read_db $build/routed.odb
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
-
-# Return a tile's insertion delay from its slow model at a clock slew, midway between the
-# earliest and the latest path, as the skew check across the hierarchy counts it
-proc tile_insertion {slew} {
-  set text [read [open build/kva_tile/kva_tile_slow.lib]]
-  set slews [table_after $text "lu_table_template(template_16)" index_1]
-  set total 0.0
-  foreach type {min max} {
-    set values [table_after $text "timing_type : ${type}_clock_tree_path;" values]
-    for {set index 1} {$index < [llength $slews] - 1} {incr index} {
-      if {$slew <= [lindex $slews $index]} break
-    }
-    set low [lindex $slews [expr {$index - 1}]]
-    set first [lindex $values [expr {$index - 1}]]
-    set share [expr {($slew - $low) / ([lindex $slews $index] - $low)}]
-    set total [expr {$total + $first + $share * ([lindex $values $index] - $first)}]
-  }
-  expr {$total / 2.0}
-}
-
-# Return the first list of numbers of a Liberty attribute after a marker
-proc table_after {text marker attribute} {
-  set start [string first $marker $text]
-  set start [string first "${attribute}(\"" $text $start]
-  set start [expr {$start + [string length $attribute] + 2}]
-  split [string range $text $start [expr {[string first "\"" $text $start] - 1}]] ,
-}
 
 # Return the worst rising slew at the typical corner, at which sign-off limits register clock
 # pins to 60 ps, over a clock's register clock pins, with its pin. The twenty pins with the
@@ -74,28 +48,11 @@ proc measure_clock {label} {
       $label $clock $slew [expr {60.0 - $slew}] $pin]
     set clock_slew [expr {max($clock_slew, $slew)}]
   }
-  global register_mean tile_mean
-  set latencies {}
-  set registers {}
-  set tiles {}
-  foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks clk]] {
-    set cell [get_property $pin instance]
-    if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
-    if {[get_property [get_property $cell liberty_cell] name] eq "fakeram_256x64"} continue
-    set latency [expr {[get_property $pin arrival_max_rise] / 1.05}]
-    if {[get_property $cell is_macro]} {
-      set latency [expr {$latency + [tile_insertion [get_property $pin slew_max_rise]]}]
-      lappend tiles $latency
-    } else {
-      lappend registers $latency
-    }
-    lappend latencies $latency
-  }
-  set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  lassign [clk_latencies] registers tiles
+  set latencies [concat $registers $tiles]
   if {[llength $tiles]} {
-    set tile_mean [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
     progress [format "eco: %s, clk latency of the tiles' registers %.1f ps on average, %+.1f ps from the top's" \
-      $label $tile_mean [expr {$tile_mean - $register_mean}]]
+      $label [mean $tiles] [expr {[mean $tiles] - [mean $registers]}]]
   }
   set early [tcl::mathfunc::min {*}$latencies]
   set late [tcl::mathfunc::max {*}$latencies]
@@ -206,6 +163,23 @@ if {[info exists branch_aim]} {
   }
 }
 
+# Size the delay ahead of the top's register tree again on the extracted wires, so that the
+# tiles' registers lie as close to the top's as the buffers allow, and route its nets again
+if {[info exists balance_register_tree] && $balance_register_tree} {
+  set buffers [register_delay_buffers]
+  if {[llength $buffers]} {
+    set before [cell_places]
+    global_route -start_incremental
+    if {[size_register_delay $buffers $register_delay_chains]} {
+      finish_round $before "after sizing the register tree's delay"
+    } else {
+      global_route -end_incremental
+    }
+  } else {
+    progress "eco: no delay ahead of the register tree to size"
+  }
+}
+
 # Even out the clock trees where the typical slew misses its aim, holding their skew. The spread
 # across the tiles is left to the moves above, since the tree repair does not count the tiles'
 # insertion delay and changed nothing on the top (run R14).
@@ -218,10 +192,16 @@ if {$clock_slew > $slew_aim} {
 }
 
 # Repair the setup and hold misses left on the extracted wires, legalize, and route the nets of
-# every new, resized or moved cell again
-set setup [sta::worst_slack -max -corner slow]
-set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
-if {$setup < $setup_aim || $hold < $hold_aim} {
+# every new, resized or moved cell again. A second round takes the setup misses that the first
+# round's hold buffers leave: on the top, hold repair after the register tree's delay took setup
+# from +21.9 ps to -8.0 ps on the egress_ready port paths.
+for {set round 1} {$round <= 2} {incr round} {
+  set setup [sta::worst_slack -max -corner slow]
+  set hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+  if {$setup >= $setup_aim && $hold >= $hold_aim} {
+    progress [format "eco: timing kept, setup %.1f ps and hold %.1f ps within their aims" $setup $hold]
+    break
+  }
   set before [cell_places]
   global_route -start_incremental
   if {$setup < $setup_aim} {
@@ -234,11 +214,9 @@ if {$setup < $setup_aim || $hold < $hold_aim} {
   set changed [unroute_changed $before]
   global_route -end_incremental
   route_detail M2 $top_layer $build/eco_drc.rpt 900
-  progress "eco: $changed cells added, resized or moved by the timing repair, their nets routed again"
+  progress "eco: round $round, $changed cells added, resized or moved by the timing repair, their nets routed again"
   extract_routed $build/eco.spef
-  measure_clock "after the timing ECO"
-} else {
-  progress [format "eco: timing kept, setup %.1f ps and hold %.1f ps within their aims" $setup $hold]
+  measure_clock "after round $round of the timing ECO"
 }
 report_stage_timing eco
 

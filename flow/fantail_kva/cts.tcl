@@ -135,6 +135,23 @@ foreach iterm $sram_pins {
 }
 detailed_placement
 
+# Balance the top's registers against the tiles'. The builder hangs the tiles' root on a level of
+# the register tree, and the tiles' registers came 39 to 46 ps after the top's on average on the
+# routed layout (run R18), which moves the port budgets' reference on the flat layout. A chain of
+# buffers beside the input of each register branch, chosen on the estimated wires, clocks the
+# top's registers and SRAMs later by about that much and leaves the tiles' tree as it is. A
+# single buffer ahead of the whole register tree added 68 ps and slowed its edge to 78 ps, since
+# it drives the long net to the branches. The chains aim to leave the tiles 15 ps early on the
+# estimated wires, since routing and the ECO's padding of the tiles' branches moved the tiles
+# 7.4 and 7.6 ps later against the top's registers in run R18; the ECO sizes them again on
+# extraction.
+source flow/common/clock_balance.tcl
+set ::clock_tree_built 1
+read_sdc constraints/fantail_kva.sdc
+estimate_parasitics -placement
+balance_register_tree $register_delay_chains -15.0
+detailed_placement
+
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc constraints/fantail_kva.sdc

@@ -13,6 +13,10 @@ set spread_aim 60.0
 # between neighbouring tiles
 set branch_aim 10.0
 
+# Size the delay ahead of the register tree, which balances the top's registers against the
+# tiles', on the extracted wires
+set balance_register_tree 1
+
 # Keep 10 ps of setup and hold on the extracted wires
 set setup_aim 10.0
 set hold_aim 10.0
