@@ -56,28 +56,49 @@ proc check_side {pattern side} {
     "[llength $ports] on the $side edge expected, [llength $wrong] elsewhere [lrange $wrong 0 3]"
 }
 
-# Utilization of the core by standard cells
+# Utilization of the logic regions by standard cells: the tile's core, and the top's west and east
+# regions, each 52% at the start and at most 60% after repair. The top's spine channel is sized
+# by the buses that run along it rather than by its logic (specification, section Floorplan), so
+# it is held to the 60% ceiling alone. Counting every row of the top, the channel's too, failed
+# this item at 39.7% in run R18 while both logic regions stood at 52% and more.
+source scripts/regions.tcl
 set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
-set cell_area 0.0
-set macro_area 0.0
+set cells {}
+set tile_boxes [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match TAPCELL* [$master getName]]} {
-    set cell_area [expr {$cell_area + $area}]
+  if {[$master getName] eq "kva_tile" && [regexp {(\d+)$} [$inst getName] -> index]} {
+    dict set tile_boxes $index [box $inst]
+  } elseif {![$master isBlock] && ![$master isFiller] && ![string match TAPCELL* [$master getName]]} {
+    lappend cells $inst
   }
 }
-set row_area 0.0
-foreach row [$block getRows] {
-  set b [$row getBBox]
-  set row_area [expr {$row_area + [$b dx] * [$b dy] / $dbu / $dbu}]
+set regions [logic_regions $block $dbu $level $tile_boxes]
+if {![llength $regions]} {
+  result 0 utilization "[dict size $tile_boxes] tiles found, 16 expected, so no regions"
 }
-set utilization [expr {100 * $cell_area / $row_area}]
-result [expr {$utilization >= 48 && $utilization <= 60}] utilization \
-  [format "%.1f%% of the rows, 52%% at the start and at most 60%% after repair" $utilization]
+set total_cells 0.0
+set total_rows 0.0
+foreach {name region} $regions {
+  lassign [region_usage $block $cells $dbu {*}$region] cell_area row_area
+  set total_cells [expr {$total_cells + $cell_area}]
+  set total_rows [expr {$total_rows + $row_area}]
+  if {$row_area <= 0} {
+    result 0 utilization/$name "no rows in [lmap v $region { format %.1f $v }]"
+    continue
+  }
+  set percent [expr {100 * $cell_area / $row_area}]
+  if {$name eq "spine"} {
+    result [expr {$percent <= 60}] utilization/$name \
+      [format "%.1f%% of the channel's rows, at most 60%%; its height follows its buses" $percent]
+  } else {
+    result [expr {$percent >= 48 && $percent <= 60}] utilization/$name \
+      [format "%.1f%% of the rows, 52%% at the start and at most 60%% after repair" $percent]
+  }
+}
+if {$total_rows > 0} {
+  puts [format "INFO utilization            %.1f%% of the rows of all regions, a figure only" [expr {100 * $total_cells / $total_rows}]]
+}
 
 # Routing and supply layers of the pins and the grid
 set top_signal [expr {$level eq "kva_tile" ? 5 : 7}]

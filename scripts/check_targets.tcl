@@ -53,48 +53,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Return the standard cell area and the row area inside a box, in um2
-proc usage {x0 y0 x1 y1} {
-  global block cells dbu
-  set cell_area 0.0
-  foreach inst $cells {
-    lassign [box $inst] cx0 cy0 cx1 cy1
-    set x [expr {($cx0 + $cx1) / 2}]
-    set y [expr {($cy0 + $cy1) / 2}]
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      set master [$inst getMaster]
-      set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-    }
-  }
-  set row_area 0.0
-  foreach row [$block getRows] {
-    lassign [box $row] rx0 ry0 rx1 ry1
-    set width [expr {min($rx1, $x1) - max($rx0, $x0)}]
-    set height [expr {min($ry1, $y1) - max($ry0, $y0)}]
-    if {$width > 0 && $height > 0} { set row_area [expr {$row_area + $width * $height}] }
-  }
-  list $cell_area $row_area
-}
+source scripts/regions.tcl
 
 # Measure the utilization of the tile's core, or of each logic region of the top
-lassign [microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
-if {$level eq "kva_tile"} {
-  set regions [list core [list $core_x0 $core_y0 $core_x1 $core_y1]]
-} elseif {[dict size $tiles] == 16} {
-  set row_x0 [tcl::mathfunc::min {*}[lmap {index b} $tiles { lindex $b 0 }]]
-  set row_x1 [tcl::mathfunc::max {*}[lmap {index b} $tiles { lindex $b 2 }]]
-  set south_top [tcl::mathfunc::max {*}[lmap {index b} $tiles { expr {$index < 8 ? [lindex $b 3] : $core_y0} }]]
-  set north_bottom [tcl::mathfunc::min {*}[lmap {index b} $tiles { expr {$index >= 8 ? [lindex $b 1] : $core_y1} }]]
-  set regions [list \
-    west [list $core_x0 $core_y0 $row_x0 $core_y1] \
-    spine [list $row_x0 $south_top $row_x1 $north_bottom] \
-    east [list $row_x1 $core_y0 $core_x1 $core_y1]]
-} else {
-  set regions {}
+set regions [logic_regions $block $dbu $level $tiles]
+if {$level eq "fantail_kva" && [dict size $tiles] != 16} {
   result 0 $stage/tiles "[dict size $tiles] tiles found, 16 expected"
 }
 foreach {name region} $regions {
-  lassign [usage {*}$region] cell_area row_area
+  lassign [region_usage $block $cells $dbu {*}$region] cell_area row_area
   if {$row_area <= 0} {
     result 0 $stage/utilization/$name "no rows in [lmap v $region { format %.1f $v }]"
     continue
