@@ -1230,11 +1230,20 @@ the tiles' tree and the tiles' insertion delay from their timing models behind
 it, and balances the tiles' registers against the top's. Each SRAM is clocked
 by a buffer of its own, fed beside the leaf of the registers nearest its clock
 pin. All tiles have the same internal tree, so the skew between tiles comes
-from the top's branches alone. The ECO stage measures both on the extracted
-wires and delays any branch of the tiles' tree that is more than 10 ps early.
-In run R18 the tiles' registers still come 52 ps after the top's on average at
-SS, within the 100 ps across the hierarchy. The ``axi_clk`` tree serves only
-the register block.
+from the top's branches alone. The builder can hang the tiles' buffer only on
+a level of the register tree, some 50 to 70 ps apart, and left the tiles'
+registers 39 to 46 ps after the top's on average (run R18). The clock tree stage
+therefore puts a chain of two buffers beside the input of each register branch
+on the nets from the clock port down to the tiles' buffer, chosen on the
+estimated wires, which clocks the top's registers and SRAMs later and leaves the
+tiles' tree alone. The ECO stage measures both on the extracted wires, delays
+any branch of the tiles' tree that is more than 10 ps early, and sizes the
+chains again. In run R19 the tiles' registers come 0.1 ps before the top's on
+average at SS, and the spread over both levels is 53.3 ps, within the 100 ps
+across the hierarchy. The port budgets count from the mean arrival at the
+registers, so they hold on the flat layout only while the two levels are
+balanced so. The ``axi_clk`` tree serves only the register
+block.
 
 
 Budgets

@@ -104,3 +104,10 @@ What is open
 * The trials ran with the flow of their day and copied the routed database
   over the ECO stage, so their slack is not the grid's alone. The window probes
   are not sign-off's sampled set; the full deck runs in sign-off run R18.
+* Tried again with sign-off version 1.6d, on the GDS of the same design as R18
+  (commit 1739821, built from a clean checkout): ``signoff run
+  signoff/fantail_kva.toml --only drc`` marked M4.S.2 again at the SRAMs' pin
+  edge, for example an edge from (56.100, 113.472) to (56.100, 113.496) um in
+  sampled window 11 and seven markers in window 30, among the first 67 windows,
+  after which the run was stopped to free the machine for the release run. The
+  deck it ran still reads the abstract's own shapes, so the row stays.
