@@ -107,7 +107,8 @@ What is open
 * Tried again with sign-off version 1.6d, on the GDS of the same design as R18
   (commit 1739821, built from a clean checkout): ``signoff run
   signoff/fantail_kva.toml --only drc`` marked M4.S.2 again at the SRAMs' pin
-  edge, for example an edge from (56.100, 113.472) to (56.100, 113.496) um in
-  sampled window 11 and seven markers in window 30, among the first 67 windows,
+  edge, four markers in sampled window 11 (for example the edge from
+  (56.100, 113.472) to (56.100, 113.496) um) and twelve in window 30, all at
+  x = 56.076 to 56.100 um, among the first 67 windows,
   after which the run was stopped to free the machine for the release run. The
   deck it ran still reads the abstract's own shapes, so the row stays.
