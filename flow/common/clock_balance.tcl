@@ -94,7 +94,9 @@ proc register_branches {} {
 
 # Put a chain of buffers, one for each master of a list, ahead of each branch of the register
 # tree, beside the branch's input, so that the top's registers and SRAMs are clocked later and
-# the tiles are not. Return the buffers, first to last in each chain.
+# the tiles are not. Each buffer's output net takes another name than the buffer, since a
+# netlist reader refuses a cell named like a wire. Return the buffers, first to last in each
+# chain.
 proc insert_register_delay {masters} {
   set block [ord::get_db_block]
   set buffers {}
@@ -106,7 +108,7 @@ proc insert_register_delay {masters} {
     foreach master $masters {
       set name clk_register_delay_[incr count]
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-      set delayed [odb::dbNet_create $block $name]
+      set delayed [odb::dbNet_create $block ${name}_clk]
       $delayed setSigType CLOCK
       [$buffer findITerm VDD] connect [$block findNet VDD]
       [$buffer findITerm VSS] connect [$block findNet VSS]
