@@ -11,9 +11,12 @@ the block connects to the chip and what it expects of its surroundings. The
 ports, registers and cycle behaviour are given in the interface specification,
 and the internal design in the specification.
 
-The top's final run is R18, built at commit e45fdc7 together with the tile
-that it instantiates. Every number here that is read from a layout comes from
-R18, and the sign-off verdict of both levels is given in the README.
+The top's final run is R20, built from a clean checkout of commit fed5a6c
+together with the tile that it instantiates. Its floorplan, grid, pins and
+placement, and the tile, are those of R18, whose inputs did not change, so the
+outline, pin offsets, scan chains and grid figures read from R18's layout hold
+for R20; the clock, timing, IR drop and power figures come from R20. The
+sign-off verdict of both levels is given in the README.
 
 
 Outline and orientation
@@ -22,7 +25,7 @@ Outline and orientation
 .. figure:: images/fantail_kva_routed.png
    :width: 100%
 
-   The routed block in R0, run R18. The SRAMs stand in the west region, the
+   The routed block in R0, run R20. The SRAMs stand in the west region, the
    two tile rows lie north and south of the spine channel, and the east region
    holds the output side.
 
@@ -93,23 +96,25 @@ with short branches into the west and east regions. The tiles' clock pins hang
 on a small tree of their own under a buffer amid the tiles. That tree is built
 first, and the builder of the register tree then takes its root as one of its
 sinks and balances it against the top's registers, counting the tiles'
-insertion delay from their timing models. Each SRAM is clocked by a buffer of
-its own. After routing, the ECO stage pads any branch of the tiles' tree whose
-tiles are clocked more than 10 ps before the latest, so that neighbouring tiles
-stay close. The ``axi_clk`` tree serves only the register block and reaches it
+insertion delay from their timing models. A chain of two buffers beside each
+branch of the register tree then clocks the top's registers later, to meet the
+tiles'. Each SRAM is clocked by a buffer of its own. After routing, the ECO
+stage pads any branch of the tiles' tree whose tiles are clocked more than
+10 ps before the latest, so that neighbouring tiles stay close, and sizes the
+register branches' chains again. The ``axi_clk`` tree serves only the register block and reaches it
 well ahead of the ``clk`` registers, which the block's timing of the paths
 between the domains takes into account.
 
 The insertion delay is the latency from a clock pin to the clock pins of the
 block's registers, tiles included and SRAMs left out. Balance the chip's tree
 against its mean over every register. The port budgets count from the mean of
-the top's own registers, which lies 37.4 ps (SS) and 17.4 ps (FF) earlier
+the top's own registers, which lies 5.0 ps earlier at SS and 0.1 ps later at FF
 (section Budgets). The specification limits the spread of the ``clk`` latency
 across the hierarchy to 100 ps, and the step between neighbouring tiles' clock
 pins to 30 ps. The tiles' clock pins are measured at the first buffer inside
 each tile.
 
-.. list-table:: Clock latency in R18
+.. list-table:: Clock latency in R20
    :header-rows: 1
    :widths: 40 30 30
 
@@ -117,29 +122,29 @@ each tile.
      - SS
      - FF
    * - ``clk``, every register
-     - 592.7 to 683.5 ps, mean 656.6 ps
-     - 336.6 to 393.8 ps, mean 374.8 ps
+     - 630.9 to 684.2 ps, mean 663.3 ps
+     - 357.1 to 407.0 ps, mean 377.5 ps
    * - ``clk``, the top's own registers
-     - 592.7 to 643.3 ps, mean 619.2 ps
-     - 336.6 to 383.7 ps, mean 357.4 ps
+     - 630.9 to 684.2 ps, mean 658.3 ps
+     - 357.1 to 407.0 ps, mean 377.6 ps
    * - ``clk``, the tiles' registers
-     - 663.6 to 683.5 ps, mean 671.6 ps
-     - 371.0 to 393.8 ps, mean 381.8 ps
+     - 651.4 to 680.8 ps, mean 665.3 ps
+     - 366.5 to 392.6 ps, mean 377.5 ps
    * - ``clk``, the tiles' clock pins
-     - 399.9 to 405.3 ps
-     - 235.9 to 242.9 ps
+     - 388.9 to 401.4 ps
+     - 231.6 to 240.0 ps
    * - ``clk`` spread
-     - 90.8 ps
-     - 57.3 ps
+     - 53.3 ps
+     - 49.9 ps
    * - Largest step between neighbouring tiles' clock pins
-     - 3.9 ps (tiles 5 and 6)
-     - 5.0 ps (tiles 13 and 14)
+     - 11.2 ps (tiles 5 and 6, 13 and 14)
+     - 5.6 ps (tiles 11 and 12)
    * - ``axi_clk``, every register
-     - 427.6 to 429.2 ps, mean 428.4 ps
-     - 244.9 to 246.2 ps, mean 245.5 ps
+     - 421.4 to 423.1 ps, mean 422.1 ps
+     - 242.9 to 244.8 ps, mean 244.1 ps
 
 Both corners are within the limits. The ``axi_clk`` registers are clocked
-228.2 ps (SS) and 129.3 ps (FF) ahead of the mean of the ``clk`` registers.
+241.2 ps (SS) and 133.4 ps (FF) ahead of the mean of the ``clk`` registers.
 
 
 Ports
@@ -262,12 +267,12 @@ input from a ``BUFx2_ASAP7_75t_R`` and load the stream and scan outputs with 5
 fF and the AXI outputs with 10 fF. Drive the block's inputs no more weakly and
 load its outputs no more heavily than that.
 
-The tiles' registers are clocked later than the top's own, by 52.4 ps (SS) and
-24.4 ps (FF) on average (R18). The flat timing check judges the port paths too,
-with the tiles' netlists in place of their models, so its mean is taken over
-every register of the block and lies later than the top's own. The inputs then
-get less room at setup and the outputs less at hold than the budgets give. On
-that reference R18 gives these worst port paths in ``func``:
+The tiles' registers are clocked 7.0 ps later than the top's own at SS and
+0.1 ps earlier at FF on average (R20), since the clock tree stage delays the
+top's register tree to meet the tiles (specification, section Clock tree). The
+flat timing check judges the port paths too, with the tiles' netlists in place
+of their models, so its mean is taken over every register of the block. On that
+reference R20 gives these worst port paths in ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -277,15 +282,19 @@ that reference R18 gives these worst port paths in ``func``:
      - Worst input path, slack
      - Worst output path, slack
    * - SS setup
-     - -29.0 ps, ``egress_ready`` to the egress queue's fill count
-     - +150.5 ps, from the ingress's ready register to ``ingress_ready``
+     - +1.7 ps, ``egress_ready`` to the egress's held-heads register
+     - +83.5 ps, from the east reset register to ``egress_valid``
    * - FF hold
-     - +11.4 ps, ``s_axi_wdata[13]`` to the register block
-     - -20.6 ps, from the dequantizer to ``scan_out[52]``
+     - +12.7 ps, ``s_axi_wdata[14]`` to the register block
+     - +29.3 ps, from the egress's beat register to ``egress_data[26]``
 
-The flat timing check fails on the two negative figures. In ``shift`` the
-worst output path at FF hold is the same, at the same slack. Sign-off times the
-ports against the top's own registers, as the constraints intend.
+In R18, before the top's registers were delayed, the tiles came 52.4 ps after
+the top's registers at SS, and the flat reference failed ``egress_ready`` by
+29.0 ps at setup and ``scan_out[52]`` by 20.6 ps at hold (run R19). In
+``shift`` the worst output path at FF hold is the same, at the same slack.
+Sign-off times the ports against the top's own registers, as the constraints
+intend. ``egress_ready`` has the least room on the flat reference: keep the
+chip's path into it within its budget.
 
 
 Resets
@@ -432,10 +441,10 @@ at the top, because the drops of the two levels add.
      - Static IR drop
    * - ``kva_tile``
      - 1.0%
-     - 0.28% (sign-off run R18)
+     - 0.28% (sign-off run R20)
    * - ``fantail_kva``
      - 2.0%
-     - ``VDD`` 1.21%, ``VSS`` 1.14% (sign-off run R18)
+     - ``VDD`` 1.20%, ``VSS`` 1.14% (sign-off run R20)
 
 The top's figures are an estimate, since each SRAM is taken at 6 mW and the
 tiles at the power of their own run. The SRAMs' 6 mW stays an estimate until
@@ -453,17 +462,17 @@ Power at the workload
      - Run
    * - ``kva_tile``, one copy
      - 10.28 mW on the tile bench's workload
-     - sign-off run R18
+     - sign-off run R20
    * - ``kva_tile``, all 16 copies
      - 164.4 mW
-     - sign-off run R18
+     - sign-off run R20
    * - ``fakeram_256x64``, one copy
      - 6 mW, assumed
      - Specification estimate
    * - ``fantail_kva``, whole block
-     - 273.8 mW at TT, with each tile at its own run's 10.28 mW; the SRAMs'
+     - 273.0 mW at TT, with each tile at its own run's 10.28 mW; the SRAMs'
        share is an estimate, since their Liberty has a typical view only
-     - sign-off run R18
+     - sign-off run R20
 
 
 Keep-outs

@@ -1238,9 +1238,9 @@ on the nets from the clock port down to the tiles' buffer, chosen on the
 estimated wires, which clocks the top's registers and SRAMs later and leaves the
 tiles' tree alone. The ECO stage measures both on the extracted wires, delays
 any branch of the tiles' tree that is more than 10 ps early, and sizes the
-chains again. In run R19 the tiles' registers come 0.1 ps before the top's on
-average at SS, and the spread over both levels is 53.3 ps, within the 100 ps
-across the hierarchy. The port budgets count from the mean arrival at the
+chains again. In run R20 the tiles' registers come 0.1 ps after the top's on
+average at SS by the ECO's figures (7.0 ps on the flat layout), and the spread
+over both levels is 53.3 ps, within the 100 ps across the hierarchy. The port budgets count from the mean arrival at the
 registers, so they hold on the flat layout only while the two levels are
 balanced so. The ``axi_clk`` tree serves only the register
 block.
@@ -1250,7 +1250,7 @@ Budgets
 =======
 
 Measured figures come from the runs listed in the run table, here the final
-run R18.
+run R20, built from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -1263,45 +1263,45 @@ run R18.
    * - Cells
      - Tile about 18,000 and top's own logic about 72,000 (section Sizes)
      - Synthesis count, sign-off size
-     - Tile 17,572, top 70,462 (R18)
+     - Tile 17,572, top 70,462 (R20)
    * - Utilization
      - 52% starting, tile and top logic regions
      - Floorplan check script
      - Tile 53.9% after placement; top regions 52.1% west, 21.2% spine
-       channel, 56.4% east (R18)
+       channel, 56.4% east (R20)
    * - SLVT cells
      - At most 32% of cells at each level
      - Own script
-     - 0.0% at both levels (R18)
+     - 0.0% at both levels (R20)
    * - Clock skew
      - 100 ps across the hierarchy, 30 ps between neighbouring tiles' clock
        pins
      - Flat skew script
-     - 90.8 ps across the hierarchy, 3.9 ps between neighbouring tiles
-       (R18)
+     - 53.3 ps across the hierarchy, 11.2 ps between neighbouring tiles
+       (R20)
    * - Static IR drop
      - 3% per rail in total, 1.0% in the tile and 2.0% at the top, with 6 mW
        per SRAM
      - Sign-off IR check at each level
-     - Tile 0.28%, top 1.21% on VDD and 1.14% on VSS (R18)
+     - Tile 0.28%, top 1.20% on VDD and 1.14% on VSS (R20)
    * - Tile chain latency
      - 5 cycles in every instance (``chain_latency_cycles``)
      - Tile testbench on RTL and netlists
-     - 5 on RTL and both netlists (R18)
+     - 5 on RTL and both netlists (R20)
    * - Throughput
      - ``token_cycles_x100`` at most 950, exactly 950 in the workload
      - Top testbench, workload run
-     - 950 on RTL (R18)
+     - 950 on RTL (R20)
    * - Switch stall
      - ``switch_cycles`` at most 287 (section Switch bound)
      - Top testbench, workload run
-     - 287 on RTL (R18)
+     - 287 on RTL (R20)
    * - Scan chains
      - At most 2,000 flops each, one clock domain each
      - Chain-length check, scan shift simulation
-     - Tile 3 x 1,489; top 14 x 1,910, 1,900 and 124 (R18)
+     - Tile 3 x 1,489; top 14 x 1,910, 1,900 and 124 (R20)
    * - Tile port budget
      - 60% of the period outside, hold padded for 30 ps of skew
      - Tile timing, flat hold timing at FF
-     - Across tile boundaries at least +29.9 ps hold at FF and +124.5 ps
-       setup at SS (R18)
+     - Across tile boundaries at least +27.8 ps hold at FF and +116.6 ps
+       setup at SS (R20)

@@ -219,21 +219,45 @@ tree is shown for information only. Area is the placed standard-cell area.
      - 0 (router); 216 deck markers in 1 rule, all in the SRAM abstract
      - 19,065
      - :doc:`r18_release_signoff`
+   * - R19
+     - fantail_kva
+     - f173668
+     - clock tree to GDS on R18's placement, the register branches' delay chains; flat timing and skew checks
+     - +11.1 (flow)
+     - 0
+     - +12.6 (flow, FF)
+     - not judged
+     - 0 (router)
+     - 18,944
+     - :doc:`r19_register_balance`
+   * - R20
+     - both
+     - fed5a6c
+     - clean checkout to GDS, full sign-off of both levels, own checks (tile SIGNOFF PASS; top SIGNOFF OPEN: drc alone, pending as tool:)
+     - +4.8 (sign-off)
+     - 0
+     - +12.6 (sign-off)
+     - not judged
+     - 0 (router); 216 deck markers in 1 rule, all in the SRAM abstract
+     - 18,944
+     - :doc:`r20_release_signoff`
 
 Run times of the release
 ------------------------
 
-At commit e45fdc7, each from a clean clone with an empty ``build/``, on the
-15-core machine with other work running beside them:
+Each from a clean clone with an empty ``build/``, on the 15-core machine with
+other work running beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - Command
      - Time
-   * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R18)
+   * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R20), at fed5a6c
+     - 6,582 s
+   * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R18), at e45fdc7
      - 6,299 s
-   * - ``make handoff``
+   * - ``make handoff``, at e45fdc7
      - 1,552 s
-   * - ``.ci/run`` (``make ci``, empty ``HOME``), at 5110393
-     - 1,290 s
+   * - ``.ci/run`` (``make ci``, empty ``HOME``), at 6476972
+     - 1,498 s

@@ -84,7 +84,10 @@ estimated wires (R19):
 On the routed top the ECO read the tiles 10.9 ps early; the padding of their
 early branch (``clkbuf_leaf_2_tile_clk``, 21.2 ps before the latest) moved them
 to 4.8 ps early; sizing the chains to BUFx6f pairs left them 0.1 ps early on
-the extracted wires, with a spread of 50.8 ps.
+the parasitics in hand and 0.2 ps late once their nets were routed and
+extracted again, and 0.1 ps late after the timing repair, with a spread of
+50.8 ps. The skew check, which takes the tiles' netlists, reads the tiles'
+registers 7.0 ps after the top's on average (665.3 against 658.3 ps).
 
 The ECO's hold repair then added 9,497 buffers (the top's registers now later,
 tile-to-top paths need more hold) and took setup from +21.9 ps to -8.0 ps on the

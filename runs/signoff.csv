@@ -1,19 +1,19 @@
 name,figure,value
 fantail_kva,bench_switch_cycles,287
 fantail_kva,bench_token_cycles_x100,950
-fantail_kva,cell_area_um2,19064.8
+fantail_kva,cell_area_um2,18943.7
 fantail_kva,core_area_um2,153663
 fantail_kva,die_area_um2,158549
 fantail_kva,excepted_endpoints,288
 fantail_kva,exceptions,6
-fantail_kva,hold_slack_ns,0.011431
+fantail_kva,hold_slack_ns,0.01257
 fantail_kva,max_delays_ns,12.811
 fantail_kva,period_ns,0.937
-fantail_kva,power_mw,273.759
-fantail_kva,setup_slack_ns,0.016827
+fantail_kva,power_mw,272.951
+fantail_kva,setup_slack_ns,0.004781
 fantail_kva,synth_cells,70441
 fantail_kva,timed_endpoints,129032
-fantail_kva,wire_length_um,1.38416e+06
+fantail_kva,wire_length_um,1.40827e+06
 kva_tile,bench_chain_latency_cycles,5
 kva_tile,cell_area_um2,3531.14
 kva_tile,core_area_um2,5945.29

@@ -8,85 +8,78 @@ values, and returns the four attention outputs as 512 BF16 values. The top level
 dequantizer, the sequencer, the spine, the softmax and the normalizer, and sixteen
 copies of the hardened tile `kva_tile` in two rows of eight.
 
-![Routed top, run R18: the five SRAMs and the ingress logic in the west region, the two rows of eight tiles with the spine channel between them, and the softmax, normalizer and egress in the east region](doc/images/fantail_kva_routed.png)
+![Routed top, run R20: the five SRAMs and the ingress logic in the west region, the two rows of eight tiles with the spine channel between them, and the softmax, normalizer and egress in the east region](doc/images/fantail_kva_routed.png)
 
 The design is **not signed off**. The tile passes its full sign-off (SIGNOFF
-PASS, run R18). The top's run R18 ends `SIGNOFF FAIL fantail_kva (not signed
-off): 27 passed; failed: clocks, record; open: drc`. Both failures are pending
-rows that the run found stale: every clock item and the recording passed, and
-sign-off fails a pending row under which nothing fails. The rows are removed
-after the run. The one open item is the DRC deck's M4.S.2 rule, which marks
-the gap between the kit's SRAM abstract's signal pins and its own supply straps
-(24 nm against 40 nm) and which no layout of the block can change. Two own
-checks fail (see below). The RTL is frozen at commit b949d20.
+PASS, run R20). The top's run R20 ends `SIGNOFF OPEN fantail_kva (not signed
+off): 28 passed; open: drc`: every check passes but the DRC deck's M4.S.2 rule,
+which marks the gap between the kit's SRAM abstract's signal pins and its own
+supply straps (24 nm against 40 nm) and which no layout of the block can
+change. That item is pending with a reason that starts with `tool:`, and an own
+check stands in for it. Every own check passes. The RTL is frozen at commit
+b949d20.
 
 ## Targets and results
 
-All figures come from run R18: `make -j3 signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit e45fdc7, with an empty `build/` (records in
-[runs/README.rst](runs/README.rst)). Release 1.0 is the commit that lands these
-records and documents. Beside them it differs from e45fdc7 only in the pending
-list, whose stale clock and record rows it removes, and in a path fix of the SRAM
-pin-spacing check (5110393), which was then run by hand on R18's GDS.
+All figures come from run R20: `make -j3 signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit fed5a6c, with an empty `build/` (records in
+[runs/README.rst](runs/README.rst)). Release 1.1 is the commit that lands these
+records and documents; it differs from fed5a6c in documents and records only.
 
-| Target | Specification | Measured in R18 |
+| Target | Specification | Measured in R20 |
 |---|---|---|
 | Tile clock, SS 0.63 V 100 C | 937 ps | setup +28.7 ps, hold +10.3 ps (sign-off) |
-| Top clock, both modes, SS, TT and FF | 937 ps | setup +16.8 ps, hold +11.4 ps (sign-off, 42 of 42 slack items) |
-| Flat timing with all tiles, registers (own check) | met | setup +16.8 ps SS, hold +28.0 ps SS and +11.4 ps FF; across tile boundaries at least +29.9 ps |
-| Flat timing with all tiles, ports (own check) | met | **fails**: `egress_ready` -29.0 ps setup SS, `scan_out[52]` -20.6 ps hold FF, `scan_out[49]` -12.3 ps hold SS (pending) |
-| Skew across the hierarchy (own check) | 100 ps | 90.8 ps (top's registers 592.7 to 643.3 ps, tiles' 663.6 to 683.5 ps) |
-| Neighbouring tile clock pins (own check) | at most 30 ps apart | 3.9 ps |
-| Clock-pin slew at TT | 60 ps | within 60 ps at both levels (sign-off clock check); worst `clk` pin in the flow 39.1 ps at TT, `axi_clk` 15.8 ps |
+| Top clock, both modes, SS, TT and FF | 937 ps | setup +4.8 ps (`egress_ready` port path, SS), hold +12.6 ps (FF) (sign-off, 42 of 42 slack items) |
+| Flat timing with all tiles, registers (own check) | met | setup +18.1 ps SS, hold +30.4 ps SS and +12.6 ps FF; across tile boundaries at least +27.8 ps |
+| Flat timing with all tiles, ports (own check) | met | setup +1.7 ps (`egress_ready`) SS, hold +12.7 ps (inputs) and +29.3 ps (outputs) FF, both modes |
+| Skew across the hierarchy (own check) | 100 ps | 53.3 ps (top's registers 630.9 to 684.2 ps, tiles' 651.4 to 680.8 ps) |
+| Neighbouring tile clock pins (own check) | at most 30 ps apart | 11.2 ps |
+| Clock-pin slew at TT | 60 ps | worst register clock pin 32.4 ps (sign-off clock check); worst `clk` pin in the flow 45.2 ps (a tile's clock pin), `axi_clk` 15.7 ps |
 | Throughput | `token_cycles_x100` at most 950 | 950 (top bench) |
 | Sequence switch stall | at most 287 (specification, section Switch bound) | `switch_cycles` 287 (top bench) |
 | Tile chain latency | at most 5 cycles, every instance | 5 on RTL and both netlists (gate simulation) |
 | Tile cells | plan 18,000, ceiling 36,000 | 17,572 synthesized, 22,771 after routing |
-| Top cells (own logic) | plan 72,000, ceiling 144,000 | 70,441 synthesized (sign-off count), 119,103 after routing |
+| Top cells (own logic) | plan 72,000, ceiling 144,000 | 70,441 synthesized (70,359 without buffers and ties, sign-off count), 117,290 after routing |
 | Outlines | tile at most 6,300 um2, top at most 159,000 um2 | tile 93.15 x 67.5 um (6,287.6 um2), top 972.2 x 163.1 um (158,549 um2) |
 | Tile utilization | 52% starting | 53.9% after placement, 59.8% routed |
-| Top logic regions | 52% starting | west 52.1%, spine channel 21.2%, east 56.4% after placement |
+| Top logic regions | 52% starting | west 52.1%, east 56.4% after placement; spine channel 21.2%, sized by its buses |
 | Channels between tiles | at most 12 um | 5.39 to 5.44 um, no cells |
 | Scan chains, at most 2,000 flops, one clock each | 3 a tile, 16 top chains | tile 3 x 1,489; top 14 x 1,910, 1,900 and 124; all 64 shift |
 | SLVT share | at most 32% at each level | 0% at both levels |
 | Register file area, worst slack by port | reported | 808.5 um2; R0 +539.0, R1 +191.1, R2 +442.2, W0 +586.1, W1 +35.7, W2 +259.2 ps |
-| Static IR drop (estimate: 6 mW per SRAM) | 1.0% tile, 2.0% top | tile 0.28%; top VDD 1.21%, VSS 1.14% (sign-off) |
-| Power on the workload (estimate where it rests on the SRAMs' typical-only model) | reported | tile 10.28 mW, 16 tiles 164.4 mW; whole top 273.8 mW with the tiles counted at 10.28 mW each (sign-off power check, TT) |
+| Static IR drop (estimate: 6 mW per SRAM) | 1.0% tile, 2.0% top | tile 0.28%; top VDD 1.20%, VSS 1.14% (sign-off) |
+| Power on the workload (estimate where it rests on the SRAMs' typical-only model) | reported | tile 10.28 mW, 16 tiles 164.4 mW; whole top 273.0 mW with the tiles counted at 10.28 mW each (sign-off power check, TT) |
 | DRC, LVS | clean | tile clean; top LVS clean, DRC **open**: 216 M4.S.2 markers, all inside the kit's SRAM abstract (pending, `tool:`); no other rule fails |
-| Coverage | 90% lines and branches | pass at both levels |
+| Coverage | 90% lines and branches | pass at both levels (top 99.3% lines, 99.0% branches) |
 | Mutants | 85% of 30, 70% of 20 | tile 30 of 30 and 20 of 20; top 26 of 30 and 17 of 20 |
 
 ## What is closed and open
 
-Signed off: the tile (`SIGNOFF PASS kva_tile: 28 passed`, R18). At the top,
-every check of R18 but `drc` passed its items: slack in both modes at SS, TT and
+Signed off: the tile (`SIGNOFF PASS kva_tile: 28 passed`, R20). At the top,
+every check of R20 but `drc` passed its items: slack in both modes at SS, TT and
 FF, clocks, electrical, IR drop, LVS, routing, levels, the functional and logic
-checks, power and goals.
+checks, power and goals. Every own check passes in R20 and fails on its damaged
+input.
 
 Open, in `signoff/pending`:
 
 - `fantail_kva:drc` (`tool:`): 216 M4.S.2 markers in the sampled windows, all
   between the `fakeram_256x64` abstract's signal pins and its own M4 supply
-  straps, which the kit's LEF draws 24 nm apart. In place of the deck, the own
-  check `make sram-pins-fantail_kva` runs the flow's deck on the top's M4 and
-  fails on any M4.S.2 marker outside those gaps: on R18's GDS it finds 350, all
-  in the gaps, and its twin catches a shape added 30 nm beside a wire. This
-  check failed inside `make signoff` on a path fault of its own script
-  (fixed at 5110393) and was run by hand on the same GDS.
-- `flat_port_timing` (own check): on the flat reference, whose mean clock
-  arrival takes in the tiles' registers, `egress_ready` misses setup by
-  29.0 ps at SS and `scan_out[52]` hold by 20.6 ps at FF. The tiles' registers
-  come 52 ps after the top's on average; sign-off, which counts the port
-  budgets from the top's own registers, passes both. Moving the tiles' clock
-  root earlier by ECO was tried and widened the spread (run R14).
-- `top_floorplan_utilization` (own check): the floorplan check of the top
-  takes every row, the spine channel's too, and reads 39.7% against 48 to 60%;
-  the logic regions measure 52.1%, 21.2% and 56.4%.
+  straps, which the kit's LEF draws 24 nm apart. Run again with sign-off 1.6d,
+  the deck marks the same gaps. In place of the deck, the own check
+  `make sram-pins-fantail_kva` runs the flow's deck on the top's M4 and fails on
+  any M4.S.2 marker outside those gaps: on R20's GDS it finds 350, all in the
+  gaps, and its twin catches a shape added 30 nm beside a wire.
 
-The clock skew across the hierarchy passes at 90.8 ps, close to its 100 ps, and
-the top's record row in `runs/signoff.csv` comes from R18. The run records of
-this release are R14 (skew), R15 (clock slew), R16 (grid and DRC), R17
-(mutants) and R18 (the release run).
+Closed since release 1.0 (run R18): the flat port paths, by a chain of two
+buffers beside each branch of the top's register tree that clocks the top's
+registers later to meet the tiles' (the tiles were 46 ps late; now 0.1 ps on
+the ECO's extraction), which took the spread across the hierarchy from 90.8 to
+53.3 ps (run R19); and the top floorplan check, which now judges the logic
+regions as the specification states its 52%. The top's setup margin at
+sign-off is thin (+4.8 ps, an input port path). The run records of this release
+are R14 (skew), R15 (clock slew), R16 (grid and DRC), R17 (mutants), R18
+(release 1.0), R19 (the register tree's balance) and R20 (the release run).
 
 ## Using it
 
