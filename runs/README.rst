@@ -259,5 +259,7 @@ other work running beside them:
      - 6,299 s
    * - ``make handoff``, at e45fdc7
      - 1,552 s
+   * - ``.ci/run`` (``make ci``, empty ``HOME``), at 5ed598d
+     - 898 s
    * - ``.ci/run`` (``make ci``, empty ``HOME``), at 6476972
      - 1,498 s
