@@ -217,7 +217,10 @@ after the last query beat of a malformed header. The block reads
   follows the beat count.
 * A header is malformed when N = 0 or N is above ``TOKEN_LIMIT`` as latched at
   that header. Its 64 query beats are still consumed, no page follows, it sets
-  ``ERROR.BAD_HEADER``, and its message is 32 beats of zero.
+  ``ERROR.BAD_HEADER``, and its message is 32 beats of zero. In revision B of
+  the register map, a header whose N is above the limit also sets
+  ``ERROR.OVER_LIMIT``, and every malformed header writes its N into
+  ``BAD_LENGTH``.
 * With ``CONTROL.ENABLE`` at 0, ``ingress_ready`` is held low where a header is
   expected. A sequence already accepted completes.
 
@@ -248,6 +251,14 @@ Registers
 
 The registers sit on a 12-bit byte address, 32 bits each, at word-aligned
 offsets. Bits not listed read 0 and ignore writes.
+
+The register map has two revisions. Revision A is that of release 1.1 and
+earlier. Revision B, made by the functional ECO of release 1.2, adds the flag
+``ERROR.OVER_LIMIT`` and the register ``BAD_LENGTH`` at 0x01C, so that a driver
+can tell a header over ``TOKEN_LIMIT``, which it can send again as two
+sequences, from a header with N = 0, which is a fault of the driver. Nothing
+else differs between the revisions. The table gives revision B, and the
+entries that revision A lacks are marked.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +295,10 @@ offsets. Bits not listed read 0 and ignore writes.
      - W1C
      - 0x00000000
      - [0] ``BAD_HEADER``, [1] ``SATURATED`` (a drained accumulator word
-       carried its saturation flag), [2] ``FRAMING``.
+       carried its saturation flag), [2] ``FRAMING``, [3] ``OVER_LIMIT``
+       (revision B only). A header whose N is above ``TOKEN_LIMIT`` as
+       latched at that header sets both [0] and [3]. A header with N = 0
+       sets [0] alone.
    * - 0x014
      - ``DROPPED``
      - RO, write clears
@@ -296,6 +310,11 @@ offsets. Bits not listed read 0 and ignore writes.
      - RO, write clears
      - 0x00000000
      - [31:0] messages whose last beat has been taken. Wraps to 0.
+   * - 0x01C
+     - ``BAD_LENGTH``
+     - RO
+     - 0x00000000
+     - [15:0] N of the most recent malformed header (revision B only).
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +335,8 @@ offsets. Bits not listed read 0 and ignore writes.
        its data. A write with ``wstrb`` at 0 leaves it unchanged.
 
 Every write to a mapped offset is answered with OKAY. An offset that is not a
-multiple of 4, and every offset from 0x01C to 0xFFF, is unmapped. A read there
+multiple of 4, and every offset from 0x020 to 0xFFF, is unmapped (from 0x01C
+in revision A). A read there
 returns 0 with SLVERR, and a write there is ignored and answered with SLVERR.
 OKAY is 2'b00 and SLVERR is 2'b10.
 
@@ -355,8 +375,11 @@ its count edge, which is e + 2 or e + 3. A framing error set by a beat taken
 at e has the same count edge. A bad header taken at e, a message whose last
 beat is taken at e and a saturated drain word leaving the normalizer at e
 count at the first ``axi_clk`` edge after e + 2, because they cross the die
-over one more register. A read accepted at an edge returns the value before
-that edge's events. These boundaries follow:
+over one more register. A malformed header's ``OVER_LIMIT`` and its write of
+``BAD_LENGTH`` (revision B) count at the edge of its ``BAD_HEADER``. A read
+accepted at an edge returns the value before that edge's events, so a read of
+``BAD_LENGTH`` at the count edge of a malformed header returns the length of
+the one before. These boundaries follow:
 
 * A write that clears ``DROPPED`` or ``MESSAGES``, accepted at ``axi_clk`` edge
   E, clears the events counted before E. Beats dropped at ``clk`` edge E - 4

@@ -135,6 +135,20 @@ for two ``clk`` cycles in a two-stage shift register, and the register block
 adds both stages at every ``axi_clk`` edge. Each event is then counted exactly
 once.
 
+Revision B of the register map (release 1.2) carries one value across the same
+boundary. The register block holds the N of a malformed header in a 16-bit
+``clk`` register, ``length_held``, loaded by the bad-header event with the
+ingress's ``header_count`` at the edge at which the event enters the first
+stage of the shift register. At the count edge, the ``axi_clk`` edge at which
+either stage holds the event, ``BAD_LENGTH`` takes ``length_held``, and
+``ERROR.OVER_LIMIT`` is set where ``length_held`` is not zero, since a
+malformed header with N above 0 was over the limit. Malformed headers come at
+least 65 ``clk`` cycles apart, because each one still takes its 64 query
+beats, so ``length_held`` is steady through both stages. The new registers are
+timed as single-cycle ``clk`` paths like the event stages, and
+``BAD_LENGTH``, ``OVER_LIMIT`` and ``length_held`` are scan flops in the chains
+of their own clocks.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 48 40
