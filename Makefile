@@ -485,3 +485,6 @@ include flow/handoff.mk
 
 # Checks bound inside the top's testbench
 include tests/internal_checks.mk
+
+# Header error ECO on the release's top
+include eco/header_error/build.mk
