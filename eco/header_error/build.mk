@@ -6,7 +6,7 @@ HE_PATCH := eco/header_error/header_error.patch
 
 # Copy the sources that the patch changes, with the patch applied
 HE_COPIED := rtl tb model tests/cases
-$(HE)/src.stamp: $(HE_PATCH) $(shell git ls-files $(HE_COPIED) 2>/dev/null) FORCE
+$(HE)/src.stamp: $(HE_PATCH) $(shell find $(HE_COPIED) -type f -not -path '*/__pycache__/*' | sort) FORCE
 	$(stamp)
 $(HE_SRC)/applied: $(HE)/src.stamp
 	rm -rf $(HE_SRC)
@@ -53,3 +53,11 @@ $(HE)/final.gds: $(HE)/final.def $(TILE)/final.gds flow/common/gds.py
 synth-header_error: $(HE)/synth.v
 eco-header_error: $(HE)/final.odb
 gds-header_error: $(HE)/final.gds
+
+# Picture of the new cells in the patched top, drawn by KLayout
+.PHONY: picture-header_error
+picture-header_error: $(HE)/final.def
+	@mkdir -p doc/images
+	DEF=$(HE)/final.def PICTURE=doc/images/header_error_eco.png MACRO_LEFS="$(PLATFORM)/lef/fakeram_256x64.lef $(TILE)/kva_tile.lef" \
+	  klayout -zz -r eco/header_error/picture.py > $(HE)/picture.log 2>&1 || { tail -20 $(HE)/picture.log; false; }
+	tail -1 $(HE)/picture.log

@@ -90,11 +90,25 @@ proc pin_net {inst pin} {
   return $net
 }
 
+# Return a name with its bus brackets escaped, as the database holds the names that it read from
+# the netlist, so that the new registers are written and extracted like the release's own
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+# Return an instance by its name in the netlist
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [escaped $name]]
+  if {$inst eq "NULL"} { set inst [$block findInst $name] }
+  if {$inst eq "NULL"} { error "eco: instance $name is not in the database" }
+  return $inst
+}
+
 # Find the old cones of the changed registers before their inputs move
 set old_cells {}
 foreach name $eco_changed_registers {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "eco: register $name is not in the release's database" }
+  set inst [find_inst $name]
   lappend old_cells {*}[cone_cells [$inst findITerm D]]
 }
 progress "eco: [llength $eco_changed_registers] registers change their logic, [llength [lsort -unique $old_cells]] cells in their old cones"
@@ -105,7 +119,7 @@ set new_flops {}
 foreach entry $eco_added_registers {
   lassign $entry name master clock
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size vt]} { error "eco: no scan twin of $master" }
-  set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt] [escaped $name]]
   lappend new_cells $flop
   lappend new_flops [list $flop $clock]
 }
@@ -122,15 +136,9 @@ proc resolve {name} {
   if {![dict exists $leaves $name]} { return [named_net $name] }
   lassign [dict get $leaves $name] kind reference pin
   switch $kind {
-    register {
-      set inst [$block findInst $reference]
-      if {$inst eq "NULL"} { error "eco: register $reference is not in the database" }
-      return [pin_net $inst $pin]
-    }
+    register -
     gate {
-      set inst [$block findInst $reference]
-      if {$inst eq "NULL"} { error "eco: gate $reference of the release, which the new cones reuse, is not in the database" }
-      return [pin_net $inst $pin]
+      return [pin_net [find_inst $reference] $pin]
     }
     port {
       set bterm [$block findBTerm $reference]
@@ -142,7 +150,7 @@ proc resolve {name} {
 }
 foreach entry $eco_register_outputs {
   lassign $entry name pin net
-  set iterm [[$block findInst $name] findITerm $pin]
+  set iterm [[find_inst $name] findITerm $pin]
   $iterm connect [named_net $net]
 }
 foreach entry $eco_gates {
@@ -159,7 +167,7 @@ progress "eco: [llength $eco_gates] gates of the new cones added"
 set touched {}
 foreach entry $eco_register_inputs {
   lassign $entry name pin net
-  set iterm [[$block findInst $name] findITerm $pin]
+  set iterm [[find_inst $name] findITerm $pin]
   if {[$iterm getNet] ne "NULL"} {
     lappend touched [$iterm getNet]
     $iterm disconnect
@@ -600,6 +608,11 @@ if {$setup < $setup_floor || $hold < $hold_aim} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_aim
   read_sdc constraints/$design.sdc
+  set repair_cells 0
+  foreach inst [changed_since $before] {
+    if {[dict exists $before [$inst getName]]} continue
+    $inst rename ${prefix}repair_[incr repair_cells]
+  }
   legalize [changed_since $before]
   set changed [changed_since $before]
   foreach inst $changed {
