@@ -238,17 +238,26 @@ early-fantail_kva: $(TOP)/synth.v
 	signoff run signoff/fantail_kva.toml --early $(TOP)/synth.v
 
 # Sign-off of the sources alone, and of whole levels. The top's run follows the tile's, whose passed
-# run on the same GDS it checks. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
-.PHONY: signoff signoff-sources signoff-kva_tile signoff-fantail_kva
+# run on the same GDS it checks, and the header error ECO's run follows the top's. SIGNOFF_FLAGS=--record
+# writes the runs' figures to runs/signoff.csv.
+.PHONY: signoff signoff-sources signoff-kva_tile signoff-fantail_kva signoff-header_error
 SIGNOFF_FLAGS ?=
-signoff: signoff-kva_tile signoff-fantail_kva equiv-fantail_kva own-checks
-signoff-sources:
-	signoff run signoff/kva_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/kva_tile
-	signoff run signoff/fantail_kva.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/fantail_kva
+signoff: signoff-kva_tile signoff-fantail_kva signoff-header_error equiv-fantail_kva own-checks own-checks-header_error
+SOURCE_CHECKS := lock,design,bench,mutants,coverage
+.PHONY: signoff-sources-kva_tile signoff-sources-fantail_kva signoff-sources-header_error
+signoff-sources: signoff-sources-kva_tile signoff-sources-fantail_kva signoff-sources-header_error
+signoff-sources-kva_tile:
+	signoff run signoff/kva_tile.toml --only $(SOURCE_CHECKS) --out build/signoff-ci/kva_tile
+signoff-sources-fantail_kva:
+	signoff run signoff/fantail_kva.toml --only $(SOURCE_CHECKS) --out build/signoff-ci/fantail_kva
+signoff-sources-header_error: header-error-src
+	signoff run signoff/fantail_kva_header_error.toml --only $(SOURCE_CHECKS) --out build/signoff-ci/fantail_kva_header_error
 signoff-kva_tile: final-kva_tile
 	signoff run signoff/kva_tile.toml $(SIGNOFF_FLAGS)
 signoff-fantail_kva: gds-fantail_kva signoff-kva_tile
 	signoff run signoff/fantail_kva.toml $(SIGNOFF_FLAGS)
+signoff-header_error: gds-header_error signoff-fantail_kva
+	signoff run signoff/fantail_kva_header_error.toml $(SIGNOFF_FLAGS)
 
 # The project's own checks on the finished levels, each also on its damaged input. Make goes on past
 # a failure so that every check reports, and fails at the end.
@@ -265,7 +274,7 @@ ifeq ($(MAKECMDGOALS),ci)
 MAKEFLAGS += --keep-going
 endif
 .PHONY: ci
-ci: tools-check signoff-sources place-kva_tile equiv-kva_tile check-floorplan-fails check-floorplan early-kva_tile early-fantail_kva scan-flush-kva_tile scan-flush-kva_tile-fails xcheck-kva_tile xcheck-kva_tile-fails xcheck-fantail_kva xcheck-fantail_kva-fails \
+ci: header-error-src tools-check signoff-sources place-kva_tile equiv-kva_tile check-floorplan-fails check-floorplan early-kva_tile early-fantail_kva scan-flush-kva_tile scan-flush-kva_tile-fails xcheck-kva_tile xcheck-kva_tile-fails xcheck-fantail_kva xcheck-fantail_kva-fails \
 	internal-checks-fantail_kva internal-checks-fantail_kva-fails
 
 # Remove the layout builds of both levels
@@ -298,7 +307,8 @@ scan_flush = $(call scan_netlists,$(2) $(4)); \
 	exit $$status
 
 # Cut one link in a copy of a level's netlist, and see the simulation fail exactly the chains that the
-# trace finds cut: level, netlist, folder, netlists of its blocks, other models
+# trace finds cut: level, netlist, folder, netlists of its blocks, other models, and the name in the
+# messages where it is not the level's
 failed_chains = $$(grep -oE '^FAIL chain [0-9]+' $(1) | grep -oE '[0-9]+$$' | paste -sd ' ' - || true)
 scan_flush_fails = $(call scan_netlists,$(2) $(4)); \
 	mkdir -p $(3); \
@@ -307,9 +317,9 @@ scan_flush_fails = $(call scan_netlists,$(2) $(4)); \
 	traced="$(call failed_chains,$(3)/trace.log)"; \
 	simulated="$(call failed_chains,$(3)/sim.log)"; \
 	if [ $$status -eq 0 ] || [ -z "$$simulated" ] || [ "$$simulated" != "$$traced" ]; then \
-	  echo "scan-flush-$(1)-fails: the simulation failed chains '$$simulated', the trace '$$traced'"; exit 1; \
+	  echo "scan-flush-$(or $(6),$(1))-fails: the simulation failed chains '$$simulated', the trace '$$traced'"; exit 1; \
 	fi; \
-	echo "scan-flush-$(1)-fails: the cut chain $$simulated was caught"
+	echo "scan-flush-$(or $(6),$(1))-fails: the cut chain $$simulated was caught"
 
 scan-flush-kva_tile:
 	@$(call scan_flush,kva_tile,$(TILE)/final.v,$(OWN_CHECKS)/scan_flush)
@@ -371,8 +381,9 @@ check_run = mkdir -p $(dir $(3)); \
 	fi; \
 	[ $$status -eq 0 ] && grep -qE '^[a-z-]+: 0 failed' $(3)
 
-# Settings of a session that times a level, the top flat with its tiles: level, mode, corner, folder, fault
-flat_env = LEVEL=$(1) MODE=$(2) CORNER=$(3) TILE_DIR=$(TILE) TOP_DIR=$(TOP) OUT_DIR=$(4) THREADS=$(FLAT_THREADS) DAMAGE=$(5)
+# Settings of a session that times a level, the top flat with its tiles: level, mode, corner, folder, fault,
+# and the top's build folder where it is not the release's
+flat_env = LEVEL=$(1) MODE=$(2) CORNER=$(3) TILE_DIR=$(TILE) TOP_DIR=$(or $(6),$(TOP)) OUT_DIR=$(4) THREADS=$(FLAT_THREADS) DAMAGE=$(5)
 
 # See a check fail on a fault, with the expected items among its failures: target, log, patterns of
 # the items and their text
@@ -488,3 +499,6 @@ include tests/internal_checks.mk
 
 # Header error ECO on the release's top
 include eco/header_error/build.mk
+
+# Own checks of the header error ECO
+include eco/header_error/checks.mk

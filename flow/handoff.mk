@@ -1,4 +1,4 @@
-# Hand-off views of both levels
+# Hand-off views of both levels and of the header error ECO's top
 
 HANDOFF := build/handoff
 HANDOFF_THREADS := 4
@@ -9,22 +9,34 @@ HANDOFF_MACRO_LIBS_kva_tile :=
 HANDOFF_MACRO_LEFS_fantail_kva := $(PLATFORM)/lef/fakeram_256x64.lef $(TILE)/kva_tile.lef
 HANDOFF_MACRO_LIBS_fantail_kva := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TILE)/kva_tile_CORNER.lib
 
-# Session on a level's final database: level, settings, log name
-handoff_session = LEVEL=$(1) BUILD_DIR=build/$(1) OUT_DIR=$(HANDOFF)/$(1) THREADS=$(HANDOFF_THREADS) \
-	MACRO_LEFS="$(HANDOFF_MACRO_LEFS_$(1))" MACRO_LIBS="$(HANDOFF_MACRO_LIBS_$(1))" $(2) \
+# Level and finished build of each set of views, by the name of its folder
+HANDOFF_LEVEL_kva_tile := kva_tile
+HANDOFF_LEVEL_fantail_kva := fantail_kva
+HANDOFF_LEVEL_fantail_kva_header_error := fantail_kva
+HANDOFF_BUILD_kva_tile := $(TILE)
+HANDOFF_BUILD_fantail_kva := $(TOP)
+HANDOFF_BUILD_fantail_kva_header_error := build/header_error
+
+# Session on a level's final database: views, settings, log name
+handoff_session = LEVEL=$(HANDOFF_LEVEL_$(1)) BUILD_DIR=$(HANDOFF_BUILD_$(1)) OUT_DIR=$(HANDOFF)/$(1) THREADS=$(HANDOFF_THREADS) \
+	MACRO_LEFS="$(HANDOFF_MACRO_LEFS_$(HANDOFF_LEVEL_$(1)))" MACRO_LIBS="$(HANDOFF_MACRO_LIBS_$(HANDOFF_LEVEL_$(1)))" $(2) \
 	$(call run_pnr,flow/common/handoff.tcl,$(HANDOFF)/$(1)/logs/$(3).log)
 
-# Read the views back in a fresh session and show the results: level, settings, log name
-handoff_check = LEVEL=$(1) BUILD_DIR=build/$(1) OUT_DIR=$(HANDOFF)/$(1) THREADS=$(HANDOFF_THREADS) CORNER=slow \
-	MACRO_LEFS="$(HANDOFF_MACRO_LEFS_$(1))" MACRO_LIBS="$(HANDOFF_MACRO_LIBS_$(1))" $(2) \
+# Read the views back in a fresh session and show the results: views, settings, log name
+handoff_check = LEVEL=$(HANDOFF_LEVEL_$(1)) BUILD_DIR=$(HANDOFF_BUILD_$(1)) OUT_DIR=$(HANDOFF)/$(1) THREADS=$(HANDOFF_THREADS) CORNER=slow \
+	MACRO_LEFS="$(HANDOFF_MACRO_LEFS_$(HANDOFF_LEVEL_$(1)))" MACRO_LIBS="$(HANDOFF_MACRO_LIBS_$(HANDOFF_LEVEL_$(1)))" $(2) \
 	$(call run_pnr,flow/common/handoff_check.tcl,$(HANDOFF)/$(1)/logs/$(3).log); \
 	grep -E '^(PASS|FAIL) ' $(HANDOFF)/$(1)/logs/$(3).log
 
-# Copy the level's SPEF under a first line that says how it was extracted: level
+# Copy the level's SPEF under a first line that says how it was extracted: views
 # Sign-off extracts ASAP7 with the platform's one rules file at every corner, as the finish stage does, so one
-# file serves the slow, typical and fast corners.
-handoff_spef = { echo "// Extracted by flow/$(1)/finish.tcl with the platform's rcx_patterns.rules, for the slow, typical and fast corners alike; do not edit."; \
-	cat build/$(1)/final.spef; } > $(HANDOFF)/$(1)/$(1).spef
+# file serves the slow, typical and fast corners. The ECO's top is extracted by the script that the finish
+# stage calls.
+HANDOFF_EXTRACTED_kva_tile := flow/kva_tile/finish.tcl
+HANDOFF_EXTRACTED_fantail_kva := flow/fantail_kva/finish.tcl
+HANDOFF_EXTRACTED_fantail_kva_header_error := flow/common/extract.tcl from eco/header_error/eco.tcl
+handoff_spef = { echo "// Extracted by $(HANDOFF_EXTRACTED_$(1)) with the platform's rcx_patterns.rules, for the slow, typical and fast corners alike; do not edit."; \
+	cat $(HANDOFF_BUILD_$(1))/final.spef; } > $(HANDOFF)/$(1)/$(HANDOFF_LEVEL_$(1)).spef
 
 # Put a first line on a written view, in place of the tool's own: file, comment
 handoff_header = sed -i -e '1i $(2)' -e '1{/generated-by/d}' $(1)
@@ -47,36 +59,54 @@ $(HANDOFF_TILE_VIEWS) &: $(HANDOFF)/kva_tile.stamp
 	$(call handoff_check,kva_tile,NETLIST=kva_tile.v SPEF=kva_tile.spef ABSTRACT=1,check_logic)
 	$(call handoff_check,kva_tile,NETLIST=kva_tile_physical.v,check_physical)
 
-# Top: its merged GDS, netlists, SPEF, each mode's constraints, and its abstract and timing models
+# Top: its merged GDS, netlists, SPEF, each mode's constraints, and its abstract and timing models. The
+# release's top and the ECO's share the recipe, each in the folder that names it.
 HANDOFF_TOP := $(HANDOFF)/fantail_kva
+HANDOFF_ECO := $(HANDOFF)/fantail_kva_header_error
+HANDOFF_ECO_BUILD := $(HANDOFF_BUILD_fantail_kva_header_error)
 $(HANDOFF)/fantail_kva.stamp: $(TOP)/final.odb $(TOP)/final.spef $(TOP)/final.gds $(TILE_VIEWS) constraints/fantail_kva.sdc \
 	  $(HANDOFF_SCRIPTS) FORCE
 	$(stamp)
-HANDOFF_TOP_VIEWS := $(addprefix $(HANDOFF_TOP)/fantail_kva,.gds .v _physical.v .spef _func.sdc _shift.sdc .lef \
-	_slow.lib _typical.lib _fast.lib)
-$(HANDOFF_TOP_VIEWS): private THREADS = $(HANDOFF_THREADS)
-$(HANDOFF_TOP_VIEWS) &: $(HANDOFF)/fantail_kva.stamp
-	@echo "handoff: fantail_kva into $(HANDOFF_TOP)"
-	mkdir -p $(HANDOFF_TOP)/logs
-	cp $(TOP)/final.gds $(HANDOFF_TOP)/fantail_kva.gds
-	$(call handoff_session,fantail_kva,CORNER=slow VIEWS="netlist model abstract",slow)
-	$(call handoff_session,fantail_kva,CORNER=typical VIEWS=model,typical)
-	$(call handoff_session,fantail_kva,CORNER=fast VIEWS=model,fast)
+$(HANDOFF)/fantail_kva_header_error.stamp: $(HANDOFF_ECO_BUILD)/final.odb $(HANDOFF_ECO_BUILD)/final.spef \
+	  $(HANDOFF_ECO_BUILD)/final.gds $(TILE_VIEWS) constraints/fantail_kva.sdc $(HANDOFF_SCRIPTS) FORCE
+	$(stamp)
+HANDOFF_TOP_FILES := .gds .v _physical.v .spef _func.sdc _shift.sdc .lef _slow.lib _typical.lib _fast.lib
+HANDOFF_TOP_VIEWS := $(addprefix $(HANDOFF_TOP)/fantail_kva,$(HANDOFF_TOP_FILES))
+HANDOFF_ECO_VIEWS := $(addprefix $(HANDOFF_ECO)/fantail_kva,$(HANDOFF_TOP_FILES))
+$(HANDOFF_TOP_VIEWS) $(HANDOFF_ECO_VIEWS): private THREADS = $(HANDOFF_THREADS)
+$(addprefix $(HANDOFF)/%/fantail_kva,$(HANDOFF_TOP_FILES)): $(HANDOFF)/%.stamp
+	@echo "handoff: fantail_kva into $(HANDOFF)/$*"
+	mkdir -p $(HANDOFF)/$*/logs
+	cp $(HANDOFF_BUILD_$*)/final.gds $(HANDOFF)/$*/fantail_kva.gds
+	$(call handoff_session,$*,CORNER=slow VIEWS="netlist model abstract",slow)
+	$(call handoff_session,$*,CORNER=typical VIEWS=model,typical)
+	$(call handoff_session,$*,CORNER=fast VIEWS=model,fast)
 	for mode in func shift; do \
-	  $(call handoff_session,fantail_kva,CORNER="slow typical fast" MODE=$$mode VIEWS=sdc,$$mode); \
-	  $(call handoff_header,$(HANDOFF_TOP)/fantail_kva_$$mode.sdc,# Generated by flow/common/handoff.tcl from constraints/fantail_kva.sdc in '$$mode' mode with the tree built; do not edit.); \
+	  $(call handoff_session,$*,CORNER="slow typical fast" MODE=$$mode VIEWS=sdc,$$mode); \
+	  $(call handoff_header,$(HANDOFF)/$*/fantail_kva_$$mode.sdc,# Generated by flow/common/handoff.tcl from constraints/fantail_kva.sdc in '$$mode' mode with the tree built; do not edit.); \
 	done
-	$(call handoff_header,$(HANDOFF_TOP)/fantail_kva.v,// Generated by flow/common/handoff.tcl from $(TOP)/final.odb without fill$(comma) tap and decap cells; do not edit.)
-	$(call handoff_header,$(HANDOFF_TOP)/fantail_kva_physical.v,// Generated by flow/common/handoff.tcl from $(TOP)/final.odb with every cell; do not edit.)
-	$(call handoff_header,$(HANDOFF_TOP)/fantail_kva.lef,# Generated by flow/common/handoff.tcl from the finished top; do not edit.)
-	for lib in $(filter %.lib,$(HANDOFF_TOP_VIEWS)); do \
+	$(call handoff_header,$(HANDOFF)/$*/fantail_kva.v,// Generated by flow/common/handoff.tcl from $(HANDOFF_BUILD_$*)/final.odb without fill$(comma) tap and decap cells; do not edit.)
+	$(call handoff_header,$(HANDOFF)/$*/fantail_kva_physical.v,// Generated by flow/common/handoff.tcl from $(HANDOFF_BUILD_$*)/final.odb with every cell; do not edit.)
+	$(call handoff_header,$(HANDOFF)/$*/fantail_kva.lef,# Generated by flow/common/handoff.tcl from the finished top; do not edit.)
+	for lib in $(addprefix $(HANDOFF)/$*/fantail_kva,_slow.lib _typical.lib _fast.lib); do \
 	  $(call handoff_header,$$lib,/* Generated by flow/common/handoff.tcl from the finished top without port drivers; do not edit. */); \
 	done
-	$(call handoff_spef,fantail_kva)
-	$(call handoff_check,fantail_kva,NETLIST=fantail_kva.v SPEF=fantail_kva.spef SDC=fantail_kva_func.sdc ABSTRACT=1,check_logic)
-	$(call handoff_check,fantail_kva,NETLIST=fantail_kva_physical.v SDC=fantail_kva_shift.sdc,check_physical)
+	$(call handoff_spef,$*)
+	$(call handoff_check,$*,NETLIST=fantail_kva.v SPEF=fantail_kva.spef SDC=fantail_kva_func.sdc ABSTRACT=1,check_logic)
+	$(call handoff_check,$*,NETLIST=fantail_kva_physical.v SDC=fantail_kva_shift.sdc,check_physical)
 
-.PHONY: handoff handoff-kva_tile handoff-fantail_kva
-handoff: handoff-kva_tile handoff-fantail_kva
+# The ECO's abstract must equal the release's below the first line, which names what wrote it,
+# because the chip is integrated with the release's abstract
+handoff_same_lef = if diff -q <(tail -n +2 $(1)) <(tail -n +2 $(2)) > /dev/null; then \
+	  printf '%-4s %-34s %s\n' PASS lef/release "$(2) equals $(1) below the first line"; \
+	else \
+	  printf '%-4s %-34s %s\n' FAIL lef/release "$(2) differs from $(1) below the first line:"; \
+	  diff <(tail -n +2 $(1)) <(tail -n +2 $(2)) | head -10; exit 1; \
+	fi
+
+.PHONY: handoff handoff-kva_tile handoff-fantail_kva handoff-fantail_kva_header_error
+handoff: handoff-kva_tile handoff-fantail_kva handoff-fantail_kva_header_error
 handoff-kva_tile: $(HANDOFF_TILE_VIEWS)
 handoff-fantail_kva: $(HANDOFF_TOP_VIEWS)
+handoff-fantail_kva_header_error: $(HANDOFF_ECO_VIEWS) $(HANDOFF_TOP)/fantail_kva.lef
+	@$(call handoff_same_lef,$(HANDOFF_TOP)/fantail_kva.lef,$(HANDOFF_ECO)/fantail_kva.lef)

@@ -90,22 +90,25 @@ equivalence are named, with their versions and the step each one runs, in
 
 The test command, which CI runs through `.ci/run`:
 
-    make ci
+    make -j2 ci
 
 It runs the lock, design, bench, mutant and coverage checks of both levels, the
 tile's flow through placement with its equivalence proof, the floorplan and scan
 check (and shows it failing on a damaged input), the early sign-off of both levels,
 the tile's scan shift simulation, the four-state reset checks and the checks bound
-inside the top's testbench, each also on its damaged input.
+inside the top's testbench, each also on its damaged input. It first copies the
+sources with the header error ECO's patch applied, and runs the same sign-off checks
+of the sources on that copy.
 
 | Command | What it does |
 |---|---|
 | `make final-kva_tile` | the tile from RTL to GDS, with its views for the top |
 | `make gds-fantail_kva` | the top from RTL to GDS (builds the tile first) |
-| `make signoff` | both levels to GDS, both sign-off runs (the top's after the tile's), the top's equivalence proof and every own check; `SIGNOFF_FLAGS=--record` records both runs in `runs/signoff.csv` |
-| `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, and the top's SDC for each mode) |
+| `make signoff` | both levels to GDS, the header error ECO of the top, the sign-off runs of both levels and of the ECO (each after the one it builds on), the top's equivalence proof and every own check of the release and of the ECO; `SIGNOFF_FLAGS=--record` records the runs in `runs/signoff.csv` |
+| `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, and the top's SDC for each mode), and the same views of the ECO's top into `build/handoff/fantail_kva_header_error/`, whose LEF must equal the release's |
 | `make commit-views-kva_tile` | copies the tile's built views into `views/` |
 | `make own-checks` | flat timing, skew, layout targets, scan shift and reset checks of both levels, the top's bound testbench checks and its M4 spacing at the SRAMs' pins, each with its damaged input |
+| `make own-checks-header_error` | the top's own checks on the header error ECO's layout and patched sources, each with its damaged input, in folders named `*_header_error` |
 | `make equiv-fantail_kva` | proves the synthesized top equal to its RTL |
 | `python3 scripts/power_sources.py --def build/fantail_kva/final.def --out signoff/fantail_kva.bumps.toml` | rewrites the bump feed points after a change of the grid |
 | `python3 -m unittest discover -s model` | the reference model's unit tests |
