@@ -1012,6 +1012,11 @@ synthesis, with the register block's) need at least fourteen chains, and the
 top has fifteen. The chain-length check of the floorplan and scan script
 measures every chain.
 
+The header error ECO (revision B) inserts its 17 ``axi_clk`` flops into chain
+63, after its flop nearest them, and its 16 ``clk`` flops into the ``clk``
+chain of the nearest ``clk`` flop. No chain passes 2,000 flops, and the scan
+shift simulation of the ECO's netlist traces every chain.
+
 
 Sizes
 =====

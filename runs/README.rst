@@ -257,6 +257,8 @@ other work running beside them:
      - 6,582 s
    * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R18), at e45fdc7
      - 6,299 s
+   * - ``make -j2 handoff``, at 6c495b9 (release 1.1), every hand-off check passing
+     - 1,364 s
    * - ``make handoff``, at e45fdc7
      - 1,552 s
    * - ``.ci/run`` (``make ci``, empty ``HOME``), at 5ed598d
