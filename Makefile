@@ -269,9 +269,12 @@ OWN_CHECK_GOALS := $(foreach check,$(OWN_LEVEL_CHECKS),$(foreach level,kva_tile 
 own-checks: final-kva_tile gds-fantail_kva
 	$(MAKE) --keep-going $(OWN_CHECK_GOALS)
 
-# Continuous integration, which goes on past a failure so that every check reports
+# Continuous integration, which goes on past a failure so that every check reports. Its runs go
+# side by side, so the tile's scan shift simulation waits for the tile's netlist, which it never builds
+# outside CI.
 ifeq ($(MAKECMDGOALS),ci)
 MAKEFLAGS += --keep-going
+scan-flush-kva_tile scan-flush-kva_tile-fails: $(TILE)/final.v
 endif
 .PHONY: ci
 ci: header-error-src tools-check signoff-sources place-kva_tile equiv-kva_tile check-floorplan-fails check-floorplan early-kva_tile early-fantail_kva scan-flush-kva_tile scan-flush-kva_tile-fails xcheck-kva_tile xcheck-kva_tile-fails xcheck-fantail_kva xcheck-fantail_kva-fails \

@@ -90,7 +90,7 @@ equivalence are named, with their versions and the step each one runs, in
 
 The test command, which CI runs through `.ci/run`:
 
-    make -j2 ci
+    make -j3 ci
 
 It runs the lock, design, bench, mutant and coverage checks of both levels, the
 tile's flow through placement with its equivalence proof, the floorplan and scan
