@@ -538,3 +538,20 @@ session, from constraints that omit the port drivers, because a model would
 otherwise count the driver into every arc. The SRAM is the kit's
 ``fakeram_256x64``, whose only timing view is typical, and the constraints
 derate it by 10% instead of 5%.
+
+Register map revision B
+-----------------------
+
+Release 1.2 holds two tops. ``build/fantail_kva/`` is release 1.1's top with
+register map revision A, rebuilt exactly by make. ``build/header_error/`` is
+the same top after the functional ECO of revision B (``ERROR.OVER_LIMIT`` and
+``BAD_LENGTH``, see the interface specification, section Registers), made on
+release 1.1's finished layout with every other cell held in place. ``make
+handoff`` writes the ECO revision's views beside the release's, into
+``build/handoff/fantail_kva_header_error/``, with the same names and the same
+kinds of file. Its LEF is the release's, line for line, and the hand-off
+fails if it is not, so a chip that was floorplanned with release 1.1 takes
+revision B without a change of outline, pins or keep-outs. Its netlists, SPEF
+and Liberty follow the changed register block, and the ECO's run record gives
+its timing against the release's.
+

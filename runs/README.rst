@@ -241,6 +241,28 @@ tree is shown for information only. Area is the placed standard-cell area.
      - 0 (router); 216 deck markers in 1 rule, all in the SRAM abstract
      - 18,944
      - :doc:`r20_release_signoff`
+   * - R21
+     - fantail_kva (header error ECO)
+     - f67306a, c9e7a48
+     - ECO on R20's finished top, ten trials; one group of sign-off checks at a time on the last
+     - +11.1 (flow)
+     - 0
+     - +12.6 (flow, FF)
+     - n/a (incremental routing)
+     - 0 (router)
+     - 18,965
+     - :doc:`r21_header_error_eco`
+   * - R22
+     - both, and the header error ECO
+     - 4d6fcb5
+     - clean checkout to GDS, ECO, full sign-off of the tile, the top and the ECO, own checks of both tops (tile SIGNOFF PASS; top and ECO SIGNOFF OPEN: drc alone, pending as tool:)
+     - +4.8 and +11.0 (sign-off)
+     - 0
+     - +12.6 and +12.6 (sign-off)
+     - not judged
+     - 0 (router); 216 deck markers in 1 rule at each top, all in the SRAM abstract
+     - 18,944 and 18,965
+     - :doc:`r22_release_signoff`
 
 Run times of the release
 ------------------------
@@ -253,6 +275,12 @@ other work running beside them:
 
    * - Command
      - Time
+   * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R22), at 4d6fcb5, with the header error ECO and its sign-off
+     - 13,083 s
+   * - ``.ci/run`` (``make -j2 ci``, empty ``HOME``), at 4d6fcb5: failed, since the tile's scan shift
+       simulation started before the tile's netlist existed when the runs went side by side; every other
+       step passed (fixed at 9c89245)
+     - 1,352 s
    * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R20), at fed5a6c
      - 6,582 s
    * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R18), at e45fdc7

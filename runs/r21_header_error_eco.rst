@@ -83,6 +83,48 @@ What the trials found
   old gates took it out, and the new gates read registers and ports from the
   nearest buffered copy that the release already carries (33 inputs).
 
+Testbench
+---------
+
+The patch's testbench was written from the interface specification's
+revision B. Sign-off allows twelve bench runs, so the run ``+case=bad_header``
+became ``+case=bad_header+bad_length +test=bad_length``, which streams the
+``bad_header`` case first with all its old checks and then the new
+``bad_length`` case (47 headers). It covers N = 0, N at the limit and one above
+(at 0x20 and at every power of two), N = 0xFFFF under a limit of 0xFFFF, a
+limit written between two headers, malformed headers in a row, W1C writes of
+``OVER_LIMIT`` alone, of ``BAD_HEADER`` alone and with ``wstrb[0]`` clear, 44
+trials of a W1C and a read of 0x01C placed on a malformed header's count edge
+and one edge later (computed from the ``clk`` edge at which the header was
+taken, on both phases of ``axi_clk``), SLVERR at 0x020, at unaligned offsets and
+at each address bit from 5 to 11, and ``axi_rst_n`` and ``rst_n`` each alone in
+mid-traffic. All twelve runs pass in 8.7 s of simulation, the new one in 1.0 s.
+A complete sequence of 0xFFFF tokens takes about 50 s in the simulator, over
+the bench's 40 s, so that header is shown accepted by the absence of flags and
+by its page beats being taken as data until a core reset cuts the sequence.
+Not tested: a malformed header whose count edge falls within the first two
+edges after ``axi_rst_n`` rises, which the specification says is lost.
+
+The sign-off's mutant draw on the patched copy (26 of 30 and 17 of 20, as the
+release's) holds one mutant of the register block, in the ``TOKEN_LIMIT``
+write decode, which is caught. To test the new logic, all 1,018 mutants that
+the sign-off's rules allow on the new and changed lines of ``kva_regs`` were
+run through the bench by a scratch script outside the repository. 81 survived
+the first pass, and the tests gained unaligned writes below 0x01C, reads and
+writes at each high address bit, the power-of-two headers, the W1C one edge
+after the count edge, and a check that ``SATURATED`` stays set. Then 999 were
+caught. Of the 19 left, 16 are equivalent by argument (bits 0 to 4 of the
+write decode's compare with 0x01C once the address is word-aligned, and read
+decode bits 2 to 4 stuck at 1, which only turn other mapped offsets into
+0x01C), and the prover did not settle them within its time limit. The other
+3 are in revision A's logic (the ``SATURATED`` event stages and ``FRAMING``'s
+second stage), which a single event on a chosen clock phase would be needed to
+kill, and are left. Nine faults planted by hand in copies of ``kva_regs.sv``
+(count edge early or late, ``OVER_LIMIT`` on N = 0, the W1C winning at the
+edge, no ``wstrb[0]`` gate, the length kept over ``axi_rst_n`` or cleared by
+``rst_n``, the length not written for N = 0, 0x020 aliasing ``ID``) each fail
+the new run.
+
 Result of the last trial
 ------------------------
 

@@ -14,6 +14,21 @@ fantail_kva,setup_slack_ns,0.004781
 fantail_kva,synth_cells,70441
 fantail_kva,timed_endpoints,129032
 fantail_kva,wire_length_um,1.40827e+06
+fantail_kva_header_error,bench_switch_cycles,287
+fantail_kva_header_error,bench_token_cycles_x100,950
+fantail_kva_header_error,cell_area_um2,18965.4
+fantail_kva_header_error,core_area_um2,153663
+fantail_kva_header_error,die_area_um2,158549
+fantail_kva_header_error,excepted_endpoints,322
+fantail_kva_header_error,exceptions,6
+fantail_kva_header_error,hold_slack_ns,0.012568
+fantail_kva_header_error,max_delays_ns,12.811
+fantail_kva_header_error,period_ns,0.937
+fantail_kva_header_error,power_mw,273.004
+fantail_kva_header_error,setup_slack_ns,0.010962
+fantail_kva_header_error,synth_cells,70450
+fantail_kva_header_error,timed_endpoints,129164
+fantail_kva_header_error,wire_length_um,1.40778e+06
 kva_tile,bench_chain_latency_cycles,5
 kva_tile,cell_area_um2,3531.14
 kva_tile,core_area_um2,5945.29
