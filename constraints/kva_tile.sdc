@@ -38,11 +38,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Spine and chain ports
-# Inputs may change 30 ps before this tile's edge, the skew allowed between neighbouring tiles.
+# Inputs may change 15 ps before this tile's edge, the step allowed between neighbouring tiles'
+# clock pins. Release 1.2 allowed 30 ps where the top's tree kept 11.2 ps (run R20).
 set data_inputs [get_ports {rst_n spine_* chain_in_*}]
 set data_outputs [get_ports chain_out_*]
 set_input_delay {*}$outside -max [expr {0.6 * $period}] $data_inputs
-set_input_delay {*}$outside -min -30 $data_inputs
+set_input_delay {*}$outside -min -15 $data_inputs
 set_output_delay {*}$outside -max [expr {0.6 * $period}] $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 

@@ -21,8 +21,8 @@ sdc = ["constraints/kva_tile.sdc"]
 name = "shift"
 sdc = ["constraints/kva_tile.sdc"]
 
-# Port budgets: 60% of the period outside for data, 40% for scan, and 30 ps of
-# neighbouring tiles' clock skew on the input hold side
+# Port budgets: 60% of the period outside for data, 40% for scan, and 15 ps of
+# step between neighbouring tiles' clock pins on the input hold side
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -34,7 +34,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.030, 0.5622]
+input_ns = [-0.015, 0.5622]
 output_ns = [0.0, 0.5622]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
@@ -50,7 +50,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.030, 6.0]
+input_ns = [-0.015, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0

@@ -606,7 +606,7 @@ if {$setup < $setup_floor || $hold < $hold_aim} {
     repair_setup $setup_floor
   }
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_aim
+  repair_hold $hold_aim
   read_sdc constraints/$design.sdc
   set repair_cells 0
   foreach inst [changed_since $before] {

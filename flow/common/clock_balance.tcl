@@ -2,14 +2,14 @@
 # the tiles'
 
 # Chains of buffers that may delay the top's register tree, each put beside a branch's input,
-# from the shortest delay to the longest. All have two stages, so that the ECO can size them
-# either way on the routed wires.
+# from the shortest delay to the longest, of LVT buffers as the trees are. All have two stages,
+# so that the ECO can size them either way on the routed wires.
 set register_delay_chains {
-  {BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-  {BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_R} {BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
-  {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R} {BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
-  {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R} {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
-  {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+  {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L} {BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+  {BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L} {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 }
 
 # Return the first list of numbers of a Liberty attribute after a marker
@@ -213,4 +213,71 @@ proc set_register_delay {buffers chain} {
     $buffer swapMaster [[ord::get_db] findMaster [lindex $chain [expr {$index % [llength $chain]}]]]
     incr index
   }
+}
+
+# Return the mean latency at the slow corner of a clock's registers at this level, tiles and SRAMs
+# left out, as clk_latencies counts them
+proc register_latency {clock} {
+  set latencies {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks $clock]] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_memory] || [get_property $cell is_clock_gate] || [get_property $cell is_macro]} continue
+    lappend latencies [expr {[get_property $pin arrival_max_rise] / 1.05}]
+  }
+  mean $latencies
+}
+
+# Put a chain of buffers between a clock port and its tree, beside the tree's root, and return
+# the buffers. The tree's nets keep their names.
+proc insert_root_delay {port masters} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  foreach iterm $loads { $iterm disconnect }
+  set buffers {}
+  set count 0
+  foreach master $masters {
+    set name ${port}_root_delay_[incr count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set delayed [odb::dbNet_create $block ${name}_clk]
+    $delayed setSigType CLOCK
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    set net $delayed
+  }
+  foreach iterm $loads { $iterm connect $net }
+  return $buffers
+}
+
+# Delay a clock's tree at its root by the chain of buffers, one to a most of a master, that brings
+# its registers' mean latency closest to that of another clock's registers on estimated wires.
+# Return the difference that remains, in ps.
+proc balance_clock_root {clock reference master most} {
+  set aim [register_latency $reference]
+  set best 0
+  set best_offset [expr {[register_latency $clock] - $aim}]
+  progress [format "clock: %s's registers %+.1f ps from %s's on average, on estimated wires" $clock $best_offset $reference]
+  for {set stages 1} {$stages <= $most} {incr stages} {
+    set buffers [insert_root_delay $clock [lrepeat $stages $master]]
+    estimate_parasitics -placement
+    set offset [expr {[register_latency $clock] - $aim}]
+    remove_register_delay $buffers
+    if {abs($offset) < abs($best_offset)} {
+      set best $stages
+      set best_offset $offset
+    }
+    if {$offset > 0} break
+  }
+  if {$best} {
+    insert_root_delay $clock [lrepeat $best $master]
+  }
+  estimate_parasitics -placement
+  progress [format "clock: %d of %s at %s's root, its registers %+.1f ps from %s's" $best $master $clock $best_offset $reference]
+  return $best_offset
 }

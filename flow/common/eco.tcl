@@ -208,7 +208,7 @@ for {set round 1} {$round <= 2} {incr round} {
     repair_setup $setup_aim
   }
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_aim
+  repair_hold $hold_aim
   read_sdc constraints/$design.sdc
   detailed_placement
   set changed [unroute_changed $before]

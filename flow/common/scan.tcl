@@ -114,3 +114,84 @@ proc stitch_scan_chains {clock scan_ins scan_outs start} {
   }
   return $lengths
 }
+
+# Return the scan flop whose SI a flop's QN drives directly, or nothing
+proc next_in_chain {flop} {
+  set net [[$flop findITerm QN] getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Return the runs of scan flops that follow each other directly, each from its first flop
+proc scan_runs {} {
+  set block [ord::get_db_block]
+  set flops {}
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lappend flops $inst
+    set next [next_in_chain $inst]
+    if {$next ne ""} { dict set has_previous [$next getName] 1 }
+  }
+  set runs {}
+  foreach flop $flops {
+    if {[dict exists $has_previous [$flop getName]]} continue
+    set run [list $flop]
+    while {[set next [next_in_chain [lindex $run end]]] ne ""} { lappend run $next }
+    lappend runs $run
+  }
+  return $runs
+}
+
+# Order each run of scan flops again by the leaf of the clock tree that clocks them, leaving its
+# ends in place. Chains stitched by place before the tree crossed between leaves on about a third
+# of their links, with the capturing flop up to 25 ps later at FF, and hold repair padded them.
+# Within a run, each leaf's flops now follow each other, leaves in the order that the run first
+# reached them. Return the links between leaves before and after.
+proc order_scan_runs_by_leaf {} {
+  set before 0
+  set after 0
+  foreach run [scan_runs] {
+    if {[llength $run] < 4} continue
+    set leaves [dict create]
+    foreach flop [lrange $run 1 end-1] {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      dict lappend leaves $leaf $flop
+    }
+    set order [list [lindex $run 0]]
+    dict for {leaf flops} $leaves { lappend order {*}$flops }
+    lappend order [lindex $run end]
+    incr before [leaf_changes $run]
+    incr after [leaf_changes $order]
+
+    # Connect each flop's SI to the QN net of the flop ahead of it
+    for {set index 1} {$index < [llength $order] - 1} {incr index} {
+      set flop [lindex $order $index]
+      set iterm [$flop findITerm SI]
+      $iterm disconnect
+      $iterm connect [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+    }
+    set last [lindex $order end]
+    set iterm [$last findITerm SI]
+    $iterm disconnect
+    $iterm connect [[[lindex $order end-1] findITerm QN] getNet]
+  }
+  list $before $after
+}
+
+# Return how often a list of flops changes leaf from one flop to the next
+proc leaf_changes {flops} {
+  set changes 0
+  set previous ""
+  foreach flop $flops {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} { incr changes }
+    set previous $leaf
+  }
+  return $changes
+}

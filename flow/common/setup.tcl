@@ -38,6 +38,24 @@ foreach corner $corners {
 # SLVT as well, so that its share of the cells stays under the limit of 32% until repair needs it
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_SL}
 
+# The kit's delay cells, barred with the weak cells above and freed for hold repair alone. Hold
+# repair with buffers alone put 3,773 cells into each tile of release 1.2, 2,150 of them in chains
+# of five or six on the tile's inputs (run R23).
+set delay_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
+
+# Repair hold with a margin, in ps, with the delay cells free
+proc repair_hold {margin} {
+  unset_dont_use $::delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::delay_cells
+}
+
+# Clock trees of LVT buffers. The tile's tree of RVT buffers took 275 to 283 ps from its clock
+# pin in eight levels, and the top's reached the tiles' registers at up to 684 ps at SS (run R23).
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+
 # Time the functional mode
 set ::SIGNOFF_MODE func
 

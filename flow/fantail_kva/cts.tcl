@@ -4,9 +4,11 @@ set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef bu
 set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib build/kva_tile/kva_tile_CORNER.lib]
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/common/scan.tcl
 source tools/pnr_hooks.tcl
 read_db $build/placed.odb
 read_sdc constraints/fantail_kva.sdc
+set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer
 set block [ord::get_db_block]
 
 # Take the SRAMs' clock pins off clk. Left on, the tree builder puts them on the macro tree with the
@@ -37,7 +39,7 @@ foreach iterm $tile_pins {
   incr sum_x $x
   incr sum_y $y
 }
-set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] tile_clk_root]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] tile_clk_root]
 [$root findITerm A] connect [$block findNet clk]
 [$root findITerm Y] connect $tile_net
 [$root findITerm VDD] connect [$block findNet VDD]
@@ -123,7 +125,7 @@ foreach iterm $sram_pins {
   set sram [[$iterm getInst] getName]
   set sram_net [odb::dbNet_create $block ${sram}_clk]
   $sram_net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] ${sram}_clkbuf]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] ${sram}_clkbuf]
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $sram_net
   [$buffer findITerm VDD] connect [$block findNet VDD]
@@ -150,7 +152,16 @@ set ::clock_tree_built 1
 read_sdc constraints/fantail_kva.sdc
 estimate_parasitics -placement
 balance_register_tree $register_delay_chains -15.0
+
+# Clock axi_clk's registers at the mean latency of clk's. Its tree is far smaller, and reached its
+# registers 241 ps before clk's on average at SS, which hold repair padded on the paths between the
+# two clocks (run R23).
+balance_clock_root axi_clk clk BUFx4f_ASAP7_75t_L 16
 detailed_placement
+
+# Order the scan chains by leaf of the tree
+lassign [order_scan_runs_by_leaf] before after
+progress "cts: scan links between leaves of the tree from $before to $after"
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
@@ -180,7 +191,7 @@ progress "cts: setup repaired"
 # too. Estimate again once the case is gone, or repair keeps the timing of the held enable.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
+repair_hold 10
 read_sdc constraints/fantail_kva.sdc
 progress "cts: hold repaired"
 

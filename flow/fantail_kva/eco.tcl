@@ -9,7 +9,7 @@ set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.l
 set slew_aim 55.0
 set spread_aim 60.0
 
-# Keep the branches of the tiles' tree within 10 ps of each other, against the 30 ps allowed
+# Keep the branches of the tiles' tree within 10 ps of each other, against the 15 ps allowed
 # between neighbouring tiles
 set branch_aim 10.0
 

@@ -43,7 +43,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_timing -setup -setup_margin 15 -skip_remap -skip_last_gasp
   unset_case_analysis [get_ports scan_en]
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin 10
+  repair_hold 10
   read_sdc constraints/fantail_kva.sdc
   detailed_placement
   global_route -congestion_report_file $build/congestion.rpt -verbose

@@ -2,14 +2,20 @@
 
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/common/scan.tcl
 source tools/pnr_hooks.tcl
 read_db $build/placed.odb
 read_sdc constraints/kva_tile.sdc
+set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 # Build the tree through the register file's clock gates, skew bounded well inside the port window
 build_clock_tree 30 60
 report_clock_skew -digits 1
 progress "cts: clock tree built"
+
+# Order the scan chains by leaf of the tree
+lassign [order_scan_runs_by_leaf] before after
+progress "cts: scan links between leaves of the tree from $before to $after"
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
@@ -24,7 +30,7 @@ progress "cts: setup repaired"
 # The margin covers the few ps by which the top's flat timing reads hold worse.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 12
+repair_hold 12
 read_sdc constraints/kva_tile.sdc
 progress "cts: hold repaired"
 

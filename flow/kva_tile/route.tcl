@@ -26,7 +26,7 @@ repair_setup 15
 # Repair hold at both corners with the scan enable free, as after the tree
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 16
+repair_hold 16
 read_sdc constraints/kva_tile.sdc
 
 # Legalize and route the changed nets again
