@@ -263,6 +263,7 @@ signoff-header_error: gds-header_error signoff-fantail_kva
 # a failure so that every check reports, and fails at the end.
 OWN_LEVEL_CHECKS := flat-timing skew targets scan-flush
 OWN_CHECK_GOALS := $(foreach check,$(OWN_LEVEL_CHECKS),$(foreach level,kva_tile fantail_kva,$(check)-$(level) $(check)-$(level)-fails)) \
+	hold-cells-kva_tile hold-cells-kva_tile-fails hold-cells-fantail_kva \
 	xcheck-kva_tile xcheck-kva_tile-fails xcheck-fantail_kva xcheck-fantail_kva-fails check-floorplan-fantail_kva \
 	internal-checks-fantail_kva internal-checks-fantail_kva-fails sram-pins-fantail_kva sram-pins-fantail_kva-fails
 .PHONY: own-checks
@@ -365,11 +366,12 @@ xcheck-kva_tile-fails xcheck-fantail_kva-fails: xcheck-%-fails:
 	fi; \
 	echo "xcheck-$*-fails: the removed reset was caught"
 
-# Flat timing, clock skew and layout targets of both levels, and their tests on damaged inputs
+# Flat timing, clock skew, layout targets and hold-repair cells of both levels, and their tests on damaged inputs
 # These read the levels' final files and never rebuild them.
 .PHONY: flat-timing flat-timing-kva_tile flat-timing-fantail_kva flat-timing-kva_tile-fails flat-timing-fantail_kva-fails
 .PHONY: skew skew-kva_tile skew-fantail_kva skew-kva_tile-fails skew-fantail_kva-fails
 .PHONY: targets targets-kva_tile targets-fantail_kva targets-kva_tile-fails targets-fantail_kva-fails
+.PHONY: hold-cells hold-cells-kva_tile hold-cells-fantail_kva hold-cells-kva_tile-fails
 FLAT_CHECKS := build/checks2
 FLAT_THREADS := 4
 LEVEL_DIR_kva_tile := $(TILE)
@@ -407,7 +409,8 @@ flat-timing-kva_tile flat-timing-fantail_kva: flat-timing-%:
 	done; \
 	exit $$status
 
-# Clock latency of every register and the steps between neighbouring tiles' clock pins, at SS
+# Clock latency of every register, with axi_clk's mean and the latest clock at the top, and the steps
+# between neighbouring tiles' clock pins, at SS
 skew: skew-kva_tile skew-fantail_kva
 skew-kva_tile skew-fantail_kva: skew-%:
 	@$(call check_run,$(call flat_env,$*,func,slow,$(FLAT_CHECKS)/skew_$*),clock_skew.tcl,$(FLAT_CHECKS)/skew_$*/func_slow.log)
@@ -422,13 +425,39 @@ targets-kva_tile targets-fantail_kva: targets-%:
 	( $(call check_run,$(call flat_env,$*,func,slow,$(FLAT_CHECKS)/targets_$*),regfile_slack.tcl,$(FLAT_CHECKS)/targets_$*/regfile.log) ) || status=1; \
 	exit $$status
 
+# Hold-repair cells of each level's final layout against its limit, with the report by class of path
+HOLD_LIMIT_kva_tile := 1000
+HOLD_LIMIT_fantail_kva := 4000
+
+# Count a level's hold-repair cells and leave the tool's exit in status: level, folder, fault
+hold_cells = mkdir -p $(2); \
+	test -f $(LEVEL_DIR_$(1))/final.odb || { echo "FAIL inputs: $(LEVEL_DIR_$(1))/final.odb is missing"; exit 1; }; \
+	HOLD_LEVEL=$(1) HOLD_DB=$(LEVEL_DIR_$(1))/final.odb HOLD_REPORT=$(2)/hold_cells.rpt TILE_DIR=$(TILE) \
+	  HOLD_LIMIT=$(HOLD_LIMIT_$(1)) HOLD_DAMAGE=$(3) THREADS=$(FLAT_THREADS) \
+	  $(PNR) -threads $(FLAT_THREADS) -no_splash -exit scripts/hold_classes.tcl > $(2)/hold_cells.log 2>&1 \
+	  && status=0 || status=$$?; \
+	grep -E '^(HOLD CELLS|PASS:|ERROR:|fault:) ' $(2)/hold_cells.log || true
+
+hold-cells: hold-cells-kva_tile hold-cells-fantail_kva
+hold-cells-kva_tile hold-cells-fantail_kva: hold-cells-%:
+	@$(call hold_cells,$*,$(FLAT_CHECKS)/hold_cells_$*,); \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS: ' $(FLAT_CHECKS)/hold_cells_$*/hold_cells.log; then \
+	  grep -q '^ERROR' $(FLAT_CHECKS)/hold_cells_$*/hold_cells.log || tail -5 $(FLAT_CHECKS)/hold_cells_$*/hold_cells.log; \
+	  echo "hold-cells-$*: exit $$status, log in $(FLAT_CHECKS)/hold_cells_$*/hold_cells.log"; exit 1; \
+	fi; \
+	echo "hold-cells-$*: at most $(HOLD_LIMIT_$*) cells, classes in $(FLAT_CHECKS)/hold_cells_$*/hold_cells.rpt"
+
 # The same checks on faults: a late clock behind tile 5's clock pin, or behind one chain register of the
-# tile alone, must fail hold into it and the skew limits; SLVT cells, a wide channel and a late register
-# file clock must fail the targets
+# tile alone, must fail hold into it and the skew limits; port paths left with 5 ps of setup slack must
+# fail the ports' 10 ps; clk at the top 600 ps later must fail the axi_clk mean and the latest clock;
+# SLVT cells, a wide channel and a late register file clock must fail the targets; a chain of 2,000
+# added delay cells must fail the tile's hold cell count
 LATE_HOLD_kva_tile := func/fast/hold/inputs.*west_data.3.
 LATE_HOLD_fantail_kva := func/fast/hold/top-tile.*u_tile_5/
 LATE_SKEW_kva_tile := skew/clk.*west_data.3.
 LATE_SKEW_fantail_kva := skew/tiles/row0.*u_tile_5 skew/tiles/rows.*u_tile_5
+PORT_SETUP := func/slow/setup/inputs func/slow/setup/outputs
+ROOT_SKEW_fantail_kva := skew/axi_clk_mean skew/latest
 LAYOUT_BAD_kva_tile := final/slvt
 LAYOUT_BAD_fantail_kva := final/slvt final/channels
 
@@ -437,7 +466,11 @@ flat-timing-kva_tile-fails flat-timing-fantail_kva-fails: flat-timing-%-fails:
 	  echo "flat-timing-$*-fails: the check passed a late clock"; exit 1; \
 	fi
 	@$(call expect_failures,flat-timing-$*-fails,$(FLAT_CHECKS)/flat_timing_$*_late/func_fast.log,$(LATE_HOLD_$*))
-	@echo "flat-timing-$*-fails: the late clock was caught"
+	@if ( $(call check_run,$(call flat_env,$*,func,slow,$(FLAT_CHECKS)/flat_timing_$*_ports,tests/cases/port_slack.tcl),flat_timing.tcl,$(FLAT_CHECKS)/flat_timing_$*_ports/func_slow.log) ); then \
+	  echo "flat-timing-$*-fails: the check passed port paths with 5 ps of setup slack"; exit 1; \
+	fi
+	@$(call expect_failures,flat-timing-$*-fails,$(FLAT_CHECKS)/flat_timing_$*_ports/func_slow.log,$(PORT_SETUP))
+	@echo "flat-timing-$*-fails: the late clock and the short setup slack on the ports were caught"
 
 skew-kva_tile-fails skew-fantail_kva-fails: skew-%-fails:
 	@if ( $(call check_run,$(call flat_env,$*,func,slow,$(FLAT_CHECKS)/skew_$*_late,tests/cases/clock_late.tcl),clock_skew.tcl,$(FLAT_CHECKS)/skew_$*_late/func_slow.log) ); then \
@@ -445,6 +478,11 @@ skew-kva_tile-fails skew-fantail_kva-fails: skew-%-fails:
 	fi
 	@$(call expect_failures,skew-$*-fails,$(FLAT_CHECKS)/skew_$*_late/func_slow.log,$(LATE_SKEW_$*))
 	@echo "skew-$*-fails: the late clock was caught"
+	$(if $(ROOT_SKEW_$*),@if ( $(call check_run,$(call flat_env,$*,func,slow,$(FLAT_CHECKS)/skew_$*_root,tests/cases/clock_root_late.tcl),clock_skew.tcl,$(FLAT_CHECKS)/skew_$*_root/func_slow.log) ); then \
+	  echo "skew-$*-fails: the check passed a late clk root"; exit 1; \
+	fi)
+	$(if $(ROOT_SKEW_$*),@$(call expect_failures,skew-$*-fails,$(FLAT_CHECKS)/skew_$*_root/func_slow.log,$(ROOT_SKEW_$*)))
+	$(if $(ROOT_SKEW_$*),@echo "skew-$*-fails: the late clk root was caught")
 
 targets-kva_tile-fails targets-fantail_kva-fails: targets-%-fails:
 	@if ( $(call check_run,LEVEL=$* STAGE=final BUILD_DIR=$(LEVEL_DIR_$*) DAMAGE=tests/cases/layout_bad.tcl,check_targets.tcl,$(FLAT_CHECKS)/targets_$*_bad/final.log) ); then \
@@ -456,6 +494,14 @@ targets-kva_tile-fails targets-fantail_kva-fails: targets-%-fails:
 	fi
 	@$(call expect_failures,targets-$*-fails,$(FLAT_CHECKS)/targets_$*_late/regfile.log,regfile/R1.*g_head.2.)
 	@echo "targets-$*-fails: the damaged layout and the late register file clock were caught"
+
+hold-cells-kva_tile-fails:
+	@$(call hold_cells,kva_tile,$(FLAT_CHECKS)/hold_cells_kva_tile_chain,tests/cases/hold_chain.tcl); \
+	if [ $$status -eq 0 ] || ! grep -qE '^ERROR: [0-9]+ hold-repair cells, over the limit of $(HOLD_LIMIT_kva_tile)$$' \
+	    $(FLAT_CHECKS)/hold_cells_kva_tile_chain/hold_cells.log; then \
+	  echo "hold-cells-kva_tile-fails: the count passed a chain of 2,000 added delay cells"; exit 1; \
+	fi; \
+	echo "hold-cells-kva_tile-fails: the added chain was caught"
 
 # Top picture with its standard cells and signal wires, drawn by KLayout from the final DEF
 .PHONY: picture-fantail_kva-routed

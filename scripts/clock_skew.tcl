@@ -71,6 +71,48 @@ if {![dict exists $means clk]} {
   result 0 skew/clk "no register clock pin of clk found"
 }
 
+# Judge the mean of axi_clk's registers against that of the top's own clk registers
+if {$level eq "fantail_kva"} {
+  set own_clk {}
+  if {[dict exists $latencies clk]} {
+    dict for {pin time} [dict get $latencies clk] {
+      if {[owner $pin] eq $level} { lappend own_clk $time }
+    }
+  }
+  if {![dict exists $means axi_clk] || ![llength $own_clk]} {
+    result 0 skew/axi_clk_mean "no register clock pin of axi_clk, or none of clk at the top"
+  } else {
+    set axi_mean [dict get $means axi_clk]
+    set clk_mean [expr {[tcl::mathop::+ {*}$own_clk] / [llength $own_clk]}]
+    set offset [expr {$axi_mean - $clk_mean}]
+    result [expr {abs($offset) <= 30.0}] skew/axi_clk_mean [format \
+      "axi_clk mean %.1f ps over %d registers, %.1f ps from the top's clk mean %.1f ps over %d, mean of early and late arrival, within 30 ps either way" \
+      $axi_mean [dict size [dict get $latencies axi_clk]] $offset $clk_mean [llength $own_clk]]
+  }
+
+  # Judge the latest register clock over the top and its tiles
+  set latest_pin {}
+  set latest 0.0
+  set latest_clock {}
+  foreach clock [dict keys $latencies] {
+    lassign [spread [dict get $latencies $clock]] first_pin first pin time
+    if {$latest_pin eq "" || $time > $latest} {
+      set latest_pin $pin
+      set latest $time
+      set latest_clock $clock
+    }
+  }
+  if {$latest_pin eq ""} {
+    result 0 skew/latest "no register clock pin measured"
+  } else {
+    result [expr {$latest <= 580.0}] skew/latest [format \
+      "latest register clock %.1f ps at %s (%s), over the top and %d tiles, mean of early and late arrival, at most 580 ps" \
+      $latest $latest_pin $latest_clock [llength $tiles]]
+  }
+} else {
+  puts "skew: the axi_clk mean and the latest register clock are items of the top"
+}
+
 # Measure the arrival at the cell behind each tile's clock pin, and judge the steps between neighbours
 if {$level eq "fantail_kva"} {
   set arrivals [dict create]
@@ -103,7 +145,7 @@ if {$level eq "fantail_kva"} {
     if {[llength $unmeasured]} {
       result 0 skew/$item "pairs [join $unmeasured {, }] unmeasured"
     } else {
-      result [expr {$widest <= 30.0}] skew/$item [format "largest step %.1f ps between %s, at most 30 ps" $widest $pair]
+      result [expr {$widest <= 15.0}] skew/$item [format "largest step %.1f ps between %s, at most 15 ps" $widest $pair]
     }
   }
 } else {

@@ -7,8 +7,9 @@ proc worst_path {side options} {
   lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 {*}$options] 0
 }
 
-# Judge the worst path of a class of paths and write its worst paths to the report
-proc judge_paths {item side report options} {
+# Judge the worst path of a class of paths against its least slack and write its worst paths to
+# the report
+proc judge_paths {item side report options {bound 0.0}} {
   set path [worst_path $side $options]
   if {$path eq ""} {
     result 0 $item "no path found"
@@ -17,7 +18,9 @@ proc judge_paths {item side report options} {
   set slack [get_property $path slack]
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  result [expr {$slack >= 0}] $item [format "worst %.1f ps from %s to %s" $slack $start $end]
+  set text [format "worst %.1f ps from %s to %s" $slack $start $end]
+  if {$bound != 0.0} { append text [format ", at least %.0f ps" $bound] }
+  result [expr {$slack >= $bound}] $item $text
   set file [open $report a]
   puts $file "\n$item"
   close $file
@@ -76,9 +79,10 @@ foreach side $sides {
     $wns $tns [expr {$failing >= 10000 ? "at least " : ""}] $failing \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 
-  # Judge the paths across the level's boundary
+  # Judge the paths across the level's boundary. Setup on the ports must keep 10 ps of slack.
   foreach {kind options} $crossings {
-    judge_paths $item/$kind $side $out/$report_file $options
+    set bound [expr {$side eq "max" && $kind in {inputs outputs} ? 10.0 : 0.0}]
+    judge_paths $item/$kind $side $out/$report_file $options $bound
   }
 }
 

@@ -7,6 +7,23 @@ related_clocks = [["clk", "axi_clk"]]
 # The top holds about 900,000 instances with its fill, so every tool gets four times its usual time
 patience = 4
 
+# Area, power and setup bounds of release 1.3 (run R23)
+[[goal]]
+figure = "cell_area_um2"
+max = 18000
+
+[[goal]]
+figure = "power_mw"
+max = 268
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.015
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.015
+
 [files]
 synth = "build/header_error/synth.v"
 def = "build/header_error/final.def"

@@ -8,6 +8,15 @@ design = "designs/kva_tile.json"
 committed = "views/kva_tile*"
 built = "build/kva_tile/kva_tile*"
 
+# Area and power bounds of release 1.3 (run R23)
+[[goal]]
+figure = "cell_area_um2"
+max = 3350
+
+[[goal]]
+figure = "power_mw"
+max = 10.0
+
 [files]
 synth = "build/kva_tile/synth.v"
 def = "build/kva_tile/final.def"
