@@ -115,14 +115,23 @@ proc stitch_scan_chains {clock scan_ins scan_outs start} {
   return $lengths
 }
 
-# Return the scan flop whose SI a flop's QN drives directly, or nothing
+# Return the scan flop whose SI a flop's QN drives, directly or through the buffers that design
+# repair put on the net, or nothing
 proc next_in_chain {flop} {
-  set net [[$flop findITerm QN] getNet]
-  if {$net eq "NULL"} { return "" }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
+  set nets [list [[$flop findITerm QN] getNet]]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} { return $inst }
+        if {[string match BUF* $master]} { lappend next_nets [[$inst findITerm Y] getNet] }
+      }
     }
+    set nets $next_nets
   }
   return ""
 }
@@ -148,11 +157,19 @@ proc scan_runs {} {
   return $runs
 }
 
+# Return the earliest arrival of the clock at a flop's clock pin
+proc clock_arrival {flop} {
+  set pin [get_pins -quiet "[$flop getName]/CLK"]
+  if {![llength $pin]} { error "scan: no clock pin found for [$flop getName]" }
+  get_property $pin arrival_min_rise
+}
+
 # Order each run of scan flops again by the leaf of the clock tree that clocks them, leaving its
-# ends in place. Chains stitched by place before the tree crossed between leaves on about a third
+# ends in place. Chains stitched by place before the tree crossed between leaves on about half
 # of their links, with the capturing flop up to 25 ps later at FF, and hold repair padded them.
-# Within a run, each leaf's flops now follow each other, leaves in the order that the run first
-# reached them. Return the links between leaves before and after.
+# Within a run, each leaf's flops now follow each other, and the leaves follow from the latest
+# clock to the earliest, so that a link between leaves never captures later than it launches.
+# Return the links between leaves before and after.
 proc order_scan_runs_by_leaf {} {
   set before 0
   set after 0
@@ -163,8 +180,12 @@ proc order_scan_runs_by_leaf {} {
       set leaf [[[$flop findITerm CLK] getNet] getName]
       dict lappend leaves $leaf $flop
     }
+    set arrivals {}
+    dict for {leaf flops} $leaves { lappend arrivals [list $leaf [clock_arrival [lindex $flops 0]]] }
     set order [list [lindex $run 0]]
-    dict for {leaf flops} $leaves { lappend order {*}$flops }
+    foreach pair [lsort -real -decreasing -index 1 $arrivals] {
+      lappend order {*}[dict get $leaves [lindex $pair 0]]
+    }
     lappend order [lindex $run end]
     incr before [leaf_changes $run]
     incr after [leaf_changes $order]
@@ -181,7 +202,28 @@ proc order_scan_runs_by_leaf {} {
     $iterm disconnect
     $iterm connect [[[lindex $order end-1] findITerm QN] getNet]
   }
+  remove_unloaded_buffers
   list $before $after
+}
+
+# Remove the buffers that drive nothing, as those that served only a scan input before the
+# chains were ordered again
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      if {[llength [$net getBTerms]]} continue
+      if {[llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
 }
 
 # Return how often a list of flops changes leaf from one flop to the next

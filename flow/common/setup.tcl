@@ -50,12 +50,6 @@ proc repair_hold {margin} {
   set_dont_use $::delay_cells
 }
 
-# Clock trees of LVT buffers. The tile's tree of RVT buffers took 275 to 283 ps from its clock
-# pin in eight levels, and the top's reached the tiles' registers at up to 684 ps at SS (run R23).
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
-
 # Time the functional mode
 set ::SIGNOFF_MODE func
 

@@ -8,6 +8,12 @@ source flow/common/scan.tcl
 source tools/pnr_hooks.tcl
 read_db $build/placed.odb
 read_sdc constraints/fantail_kva.sdc
+
+# Build the trees of LVT buffers. Those of RVT buffers reached the latest register at 698 ps at SS
+# (run R23). Without BUFx16f and BUFx24 the routed top read 28 ps less setup (run R24).
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
 set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer
 set block [ord::get_db_block]
 

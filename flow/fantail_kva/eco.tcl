@@ -17,8 +17,9 @@ set branch_aim 10.0
 # tiles', on the extracted wires
 set balance_register_tree 1
 
-# Keep 10 ps of setup and hold on the extracted wires
-set setup_aim 10.0
+# Keep 20 ps of setup and 10 ps of hold on the extracted wires. Sign-off asks for 15 ps of setup,
+# and read 6.3 ps less than this stage in run R22.
+set setup_aim 20.0
 set hold_aim 10.0
 
 # Route changed nets up to the level's top signal layer

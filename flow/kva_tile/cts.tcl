@@ -6,7 +6,12 @@ source flow/common/scan.tcl
 source tools/pnr_hooks.tcl
 read_db $build/placed.odb
 read_sdc constraints/kva_tile.sdc
-set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer
+
+# Build the tree of LVT buffers up to BUFx12f. The tree of RVT buffers took 275 to 283 ps from the
+# clock pin in eight levels (run R23). With BUFx16f and BUFx24 free as well, the tree drove its
+# leaves with BUFx24 and drew 1.9 mW against 1.3 mW (run R24).
+set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L
 
 # Build the tree through the register file's clock gates, skew bounded well inside the port window
 build_clock_tree 30 60
