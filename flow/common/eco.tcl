@@ -87,9 +87,20 @@ proc unroute_changed {before} {
   return $changed
 }
 
+# Buffers that may pad a branch of the tiles' tree, each adding a different delay
+set pad_masters {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+
+# Return the mean arrival at the slow corner at the clock pins of a list of tiles, over the late derate
+proc tiles_mean {tiles} {
+  set times [lmap tile $tiles { get_property [get_pins $tile/clk] arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times] / 1.05}
+}
+
 # Delay each branch of the tiles' tree whose tiles' clock pins are reached more than an aim before
-# the latest branch's, by a copy of the branch's driver put ahead of it. One such stage adds about
-# 20 ps at the slow corner.
+# the latest branch's, by a buffer put ahead of its driver, of the master among the pad masters
+# that brings the branch closest to the latest. A copy of the driver alone overshot by up to
+# 18 ps and left neighbouring tiles 18.4 ps apart (run R24).
 proc pad_tile_branches {aim} {
   set block [ord::get_db_block]
   set branches [dict create]
@@ -102,8 +113,7 @@ proc pad_tile_branches {aim} {
   }
   set means [dict create]
   dict for {driver tiles} $branches {
-    set times [lmap tile $tiles { get_property [get_pins $tile/clk] arrival_max_rise }]
-    dict set means $driver [expr {[tcl::mathop::+ {*}$times] / [llength $times] / 1.05}]
+    dict set means $driver [tiles_mean $tiles]
   }
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set padded 0
@@ -125,8 +135,20 @@ proc pad_tile_branches {aim} {
     lassign [$inst getLocation] x y
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
+    set best [$inst getMaster]
+    set best_gap 1e30
+    foreach master $::pad_masters {
+      $pad swapMaster [[ord::get_db] findMaster $master]
+      set gap [expr {abs($latest - [tiles_mean [dict get $branches $driver]])}]
+      if {$gap < $best_gap} {
+        set best [[ord::get_db] findMaster $master]
+        set best_gap $gap
+      }
+    }
+    $pad swapMaster $best
     incr padded
-    progress [format "eco: branch %s of the tiles' tree padded, its tiles %.1f ps before the latest" $driver [expr {$latest - $mean}]]
+    progress [format "eco: branch %s of the tiles' tree padded by %s, its tiles %.1f ps before the latest, %.1f ps from it after" \
+      $driver [$best getName] [expr {$latest - $mean}] $best_gap]
   }
   if {!$padded} {
     progress [format "eco: tiles' tree kept, its branches within %.1f ps" $aim]
