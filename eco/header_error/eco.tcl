@@ -244,7 +244,8 @@ foreach inst $new_cells {
 }
 
 # Move a cell whose place falls on a macro, a tile or a blockage, as a gate between far pins can,
-# onto the nearest placed cell that it connects, which stands in a row
+# onto the nearest placed cell that it connects, which stands in a row, or else to the nearest
+# point off the obstacles
 set obstacles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend obstacles [$inst getBBox] }
@@ -279,9 +280,25 @@ foreach inst $new_cells {
       }
     }
   }
-  if {$best eq ""} { error "eco: [$inst getName] lies on a macro and connects to no cell in a row" }
+  # Take the nearest point off every obstacle where no connected cell stands in a row
+  if {$best eq ""} {
+    set core [$block getCoreArea]
+    for {set step 1} {$step <= 400 && $best eq ""} {incr step} {
+      set offset [expr {$step * $dbu}]
+      foreach {dx dy} [list $offset 0 [expr {-$offset}] 0 0 $offset 0 [expr {-$offset}]] {
+        set other_x [expr {$x + $dx}]
+        set other_y [expr {$y + $dy}]
+        if {$other_x < [$core xMin] || $other_x >= [$core xMax] || $other_y < [$core yMin] || $other_y >= [$core yMax]} continue
+        if {[on_obstacle $other_x $other_y]} continue
+        set best [list $other_x $other_y]
+        set best_distance $offset
+        break
+      }
+    }
+  }
+  if {$best eq ""} { error "eco: [$inst getName] lies on a macro with no free row within 400 um" }
   $inst setLocation {*}$best
-  progress [format "eco: %s moved %.1f um off a macro or blockage, onto a cell that it connects" [$inst getName] [expr {$best_distance / double($dbu)}]]
+  progress [format "eco: %s moved %.1f um off a macro or blockage" [$inst getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Take out the fillers around cells that need sites, and legalize those cells with every other
