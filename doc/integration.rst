@@ -111,7 +111,7 @@ against its mean over every register. The port budgets count from the mean of
 the top's own registers, which lies 5.0 ps earlier at SS and 0.1 ps later at FF
 (section Budgets). The specification limits the spread of the ``clk`` latency
 across the hierarchy to 100 ps, and the step between neighbouring tiles' clock
-pins to 30 ps. The tiles' clock pins are measured at the first buffer inside
+pins to 15 ps. The tiles' clock pins are measured at the first buffer inside
 each tile.
 
 .. list-table:: Clock latency in R20

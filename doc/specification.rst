@@ -1002,7 +1002,14 @@ most 2,000 flops. The top has 64 scan ports on the south edge, one bit of
 
 The RTL ties every ``scan_out`` of the tile and bits 48 to 63 of the top to 0.
 The layout flow of each level swaps the flops for scan flops after the
-floorplan and stitches the chains by location after global placement. The
+floorplan and stitches the chains by location after global placement. Once the
+clock tree is built, each run of flops that follow each other in a chain, with
+its first and last flop kept in place, is ordered again by the leaf of the tree
+that clocks it, the leaves from the latest clock to the earliest. A link then
+changes leaf only where its capturing flop is clocked no later than its
+launching one, and links within a leaf keep about 29 ps of hold at FF without
+repair. Stitched by location alone, half of the links changed leaf, and hold
+repair padded 1,369 links in each tile and 13,674 at the top (run R23). The
 eight synchronizer stages are the only non-scan flops.
 
 A tile holds 4,467 flops, mostly the register file (1,568), the holding and
@@ -1121,9 +1128,11 @@ the M5 straps are the tile's power pins.
 The tile's ports are registered on both sides. Its setup budget outside is 60%
 of the period (562 ps), which leaves 40% (375 ps) inside for the flop, a buffer
 and the wire to the pin. The channels between tiles hold no cells, so the tile
-pads its own port paths for hold. Its constraints cover 30 ps of clock skew
+pads its own port paths for hold. Its constraints cover 15 ps of clock skew
 between neighbouring tiles on the input hold side, and the top's clock tree
-must not exceed 30 ps between the clock pins of neighbouring tiles.
+must not exceed 15 ps between the clock pins of neighbouring tiles. The tree of
+release 1.2 kept 11.2 ps (R20), and a limit of 30 ps cost each tile about 1,400
+hold-repair cells on its inputs (R23).
 
 Top outline
 -----------
@@ -1240,6 +1249,13 @@ Each bump feeds its strap at three points across its pad.
 Clock tree
 ----------
 
+Both levels build their trees of LVT buffers, up to BUFx12f in the tile and
+up to BUFx24 at the top. A tile's tree of RVT buffers reached its registers
+275 to 283 ps after its clock pin in eight levels, because its eleven clock
+gates hang at the level of a leaf and build three more levels below them
+(run R23). Hold repair uses the kit's delay cells (HB1xp67 to HB4xp67), which
+the flow bars from every other step.
+
 The ``clk`` tree enters at the middle of the north edge and runs as a trunk
 along the spine channel, from which short branches reach the west and east
 regions. The tiles' clock pins, in the middle of their spine edges, hang on a
@@ -1259,10 +1275,18 @@ tiles' tree alone. The ECO stage measures both on the extracted wires, delays
 any branch of the tiles' tree that is more than 10 ps early, and sizes the
 chains again. In run R20 the tiles' registers come 0.1 ps after the top's on
 average at SS by the ECO's figures (7.0 ps on the flat layout), and the spread
-over both levels is 53.3 ps, within the 100 ps across the hierarchy. The port budgets count from the mean arrival at the
-registers, so they hold on the flat layout only while the two levels are
-balanced so. The ``axi_clk`` tree serves only the register
-block.
+over both levels is 53.3 ps, within the 100 ps across the hierarchy. With the
+trees of LVT buffers the tiles' registers come before the top's, and no chain
+brings them closer, so the clock tree stage adds none (run R24). The port
+budgets count from the mean arrival at the registers, so they hold on the flat
+layout only while the two levels are balanced so.
+
+The ``axi_clk`` tree serves only the register block's 128 registers, and
+reached them 244.7 ps before the mean of ``clk``'s registers at SS (run R23),
+which hold repair then padded on the paths between the two clocks. The clock
+tree stage puts a chain of BUFx4f buffers between the ``axi_clk`` port and its
+tree, as many as bring the mean of its registers closest to that of ``clk``'s
+on the estimated wires. The skew check holds the two means within 30 ps.
 
 
 Budgets
@@ -1293,7 +1317,7 @@ run R20, built from a clean checkout.
      - Own script
      - 0.0% at both levels (R20)
    * - Clock skew
-     - 100 ps across the hierarchy, 30 ps between neighbouring tiles' clock
+     - 100 ps across the hierarchy, 15 ps between neighbouring tiles' clock
        pins
      - Flat skew script
      - 53.3 ps across the hierarchy, 11.2 ps between neighbouring tiles
@@ -1320,7 +1344,7 @@ run R20, built from a clean checkout.
      - Chain-length check, scan shift simulation
      - Tile 3 x 1,489; top 14 x 1,910, 1,900 and 124 (R20)
    * - Tile port budget
-     - 60% of the period outside, hold padded for 30 ps of skew
+     - 60% of the period outside, hold padded for 15 ps of skew
      - Tile timing, flat hold timing at FF
      - Across tile boundaries at least +27.8 ps hold at FF and +116.6 ps
        setup at SS (R20)
