@@ -263,6 +263,28 @@ tree is shown for information only. Area is the placed standard-cell area.
      - 0 (router); 216 deck markers in 1 rule at each top, all in the SRAM abstract
      - 18,944 and 18,965
      - :doc:`r22_release_signoff`
+   * - R23
+     - both
+     - 4d6fcb5 (R22's build)
+     - measurement of release 1.2: hold-repair cells by class, clock latency by branch, power by group
+     - n/a
+     - n/a
+     - -60.6 at FF before repair (top ports)
+     - n/a
+     - n/a
+     - 3,531 and 18,944
+     - :doc:`r23_recovery_baseline`
+   * - R24
+     - both
+     - a8ec83a to c1df520 (trials T1 to T7)
+     - working builds to the finished layout; sign-off's power and slack groups on T2, T3 and T6
+     - +15.9 at the top in the flow (T7)
+     - 0
+     - +13.1 at FF (T7, flat check)
+     - 0
+     - not run
+     - 3,308 and 17,696 (T7)
+     - :doc:`r24_recovery_trials`
 
 Run times of the release
 ------------------------
