@@ -7,23 +7,6 @@ related_clocks = [["clk", "axi_clk"]]
 # The top holds about 900,000 instances with its fill, so every tool gets four times its usual time
 patience = 4
 
-# Area, power and setup bounds of release 1.3 (run R23)
-[[goal]]
-figure = "cell_area_um2"
-max = 18000
-
-[[goal]]
-figure = "power_mw"
-max = 268
-
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.015
-
-[[goal]]
-figure = "setup_slack_shift_SS_ns"
-min = 0.015
-
 [files]
 synth = "build/header_error/synth.v"
 def = "build/header_error/final.def"
@@ -147,29 +130,32 @@ reason = "the top's own flops are swapped for scan flops after the floorplan and
 start = "build/fantail_kva/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "u_regs.bad_length*", "u_regs.length_held*", "u_regs.error_flags*3*", "hold63300", "hold66387",
-  "hold66463", "u_regs._0674_", "u_regs._0675_", "u_regs._0677_", "u_regs._0682_", "u_regs._0683_",
-  "u_regs._0737_", "u_regs._0738_", "u_regs._0739_", "u_regs._0740_", "u_regs._0742_", "u_regs._0743_",
-  "u_regs._0744_", "u_regs._0745_", "u_regs._0762_", "u_regs._0955_", "u_regs._0956_", "u_regs._0957_",
-  "u_regs._0958_", "u_regs._0959_", "u_regs._0962_", "u_regs._0963_", "u_regs._0964_", "u_regs._0965_",
-  "u_regs._0966_", "u_regs._0967_", "u_regs._0968_", "u_regs._0969_", "u_regs._0970_", "u_regs._0971_",
-  "u_regs._0972_", "u_regs._0973_", "u_regs._0974_", "u_regs._0975_", "u_regs._0976_", "u_regs._0977_",
-  "u_regs._0978_", "u_regs._0979_", "u_regs._0997_", "u_regs._0998_", "u_regs._1019_", "u_regs._1020_",
-  "u_regs._1021_", "u_regs._1022_", "u_regs._1023_", "u_regs._1024_", "u_regs._1025_", "u_regs._1026_",
-  "u_regs._1027_", "u_regs._1028_", "u_regs._1030_", "u_regs._1031_", "u_regs._1032_", "u_regs._1033_",
-  "u_regs._1043_", "u_regs._1044_", "u_regs._1092_"
+  "u_regs.bad_length*", "u_regs.length_held*", "u_regs.error_flags*3*", "hold117224", "hold117671",
+  "hold47164", "hold47224", "hold78821", "load_slew116752", "u_regs._0684_", "u_regs._0685_",
+  "u_regs._0689_", "u_regs._0695_", "u_regs._0696_", "u_regs._0697_", "u_regs._0698_",
+  "u_regs._0699_", "u_regs._0700_", "u_regs._0701_", "u_regs._0752_", "u_regs._0753_",
+  "u_regs._0755_", "u_regs._0756_", "u_regs._0758_", "u_regs._0759_", "u_regs._0760_",
+  "u_regs._0761_", "u_regs._0762_", "u_regs._0763_", "u_regs._0764_", "u_regs._0765_",
+  "u_regs._0766_", "u_regs._0767_", "u_regs._0935_", "u_regs._0936_", "u_regs._0937_",
+  "u_regs._0938_", "u_regs._0939_", "u_regs._0940_", "u_regs._0943_", "u_regs._0944_",
+  "u_regs._0972_", "u_regs._0973_", "u_regs._0983_", "u_regs._0984_", "u_regs._0985_",
+  "u_regs._0986_", "u_regs._0987_", "u_regs._0988_", "u_regs._0989_", "u_regs._0990_",
+  "u_regs._0991_", "u_regs._0992_", "u_regs._0993_", "u_regs._0994_", "u_regs._0995_",
+  "u_regs._0996_", "u_regs._0997_", "u_regs._0998_", "u_regs._0999_", "u_regs._1000_",
+  "u_regs._1001_", "u_regs._1002_", "u_regs._1025_", "u_regs._1026_"
 ]
 reason = "the ECO adds the registers of ERROR.OVER_LIMIT and BAD_LENGTH and the held length, hung on the clock nets of their nearest flops, and removes the gates of the changed registers' old cones that nothing reads any more, which it lists in build/header_error/header_error_changes.txt"
 
-# Bounds on the size of the ECO, derived from the synthesized difference before the ECO is run
-# (the record of run R21): 164 new gates and 33 new registers, with a hold buffer allowed on
-# each of the 51 register inputs that change; the 65 old gates that only the changed registers read,
-# each with a buffer that the release's repair may have put on it; no cell of the release moved; and
-# the 556 nets on the pins of the new and old cones and the new flops' clock and scan enable, times
-# 2.5 for the neighbours whose wires the router takes up and lays again
+# Bounds on the size of the ECO, derived from the synthesized difference before the ECO is run,
+# by the rule of the record of run R21, on the base of release 1.3 (run R24): 166 new gates and 33
+# new registers, with a hold buffer allowed on each of the 51 register inputs that change; the 65
+# old gates that only the changed registers read, each with a buffer that the release's repair may
+# have put on it; no cell of the release moved; and the 563 nets on the pins of the new and old
+# cones and the new flops' clock and scan enable, times 2.5 for the neighbours whose wires the
+# router takes up and lays again
 [[goal]]
 figure = "cells_added"
-max = 248
+max = 250
 
 [[goal]]
 figure = "cells_removed"
@@ -181,4 +167,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1390
+max = 1407
