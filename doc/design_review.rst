@@ -105,8 +105,9 @@ testbench arguments (``case=`` and ``test=``). Cases whose names start with
      - Tiles with clock pins 100 ps apart give a chain path of about 70 ps at
        FF against about 103 ps needed, and the channels hold no buffers.
      - minor
-     - The tile pads its own port paths for 30 ps of skew between
-       neighbouring tiles, and the top's tree keeps within it.
+     - The tile pads its own port paths for 15 ps of skew between
+       neighbouring tiles (30 ps up to release 1.2), and the top's tree
+       keeps within it.
      - Flat hold timing at FF across tile boundaries and the skew script.
    * - DR-11
      - With two pages buffered, page p's last key waves still run at
