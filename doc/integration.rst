@@ -11,11 +11,11 @@ the block connects to the chip and what it expects of its surroundings. The
 ports, registers and cycle behaviour are given in the interface specification,
 and the internal design in the specification.
 
-The top's final run is R20, built from a clean checkout of commit fed5a6c
-together with the tile that it instantiates. Its floorplan, grid, pins and
-placement, and the tile, are those of R18, whose inputs did not change, so the
-outline, pin offsets, scan chains and grid figures read from R18's layout hold
-for R20; the clock, timing, IR drop and power figures come from R20. The
+The top's final run is R25, built from a clean checkout of commit a5f6579
+(release 1.3) together with the tile that it instantiates. Its floorplan, grid
+and pins are those of R18, whose scripts did not change since, so the outline,
+pin offsets, scan chain lengths and grid figures read from R18's layout hold
+for R25; the clock, timing, IR drop and power figures come from R25. The
 sign-off verdict of both levels is given in the README.
 
 
@@ -25,7 +25,7 @@ Outline and orientation
 .. figure:: images/fantail_kva_routed.png
    :width: 100%
 
-   The routed block in R0, run R20. The SRAMs stand in the west region, the
+   The routed block in R0, run R25. The SRAMs stand in the west region, the
    two tile rows lie north and south of the spine channel, and the east region
    holds the output side.
 
@@ -96,25 +96,26 @@ with short branches into the west and east regions. The tiles' clock pins hang
 on a small tree of their own under a buffer amid the tiles. That tree is built
 first, and the builder of the register tree then takes its root as one of its
 sinks and balances it against the top's registers, counting the tiles'
-insertion delay from their timing models. A chain of two buffers beside each
-branch of the register tree then clocks the top's registers later, to meet the
-tiles'. Each SRAM is clocked by a buffer of its own. After routing, the ECO
-stage pads any branch of the tiles' tree whose tiles are clocked more than
-10 ps before the latest, so that neighbouring tiles stay close, and sizes the
-register branches' chains again. The ``axi_clk`` tree serves only the register block and reaches it
-well ahead of the ``clk`` registers, which the block's timing of the paths
-between the domains takes into account.
+insertion delay from their timing models. The clock tree stage may put a chain
+of two buffers beside each branch of the register tree to clock the top's
+registers later, to meet the tiles'. With the trees of LVT buffers of release
+1.3 the tiles come before the top's registers, and it puts none. Each SRAM is
+clocked by a buffer of its own. After routing, the ECO stage pads any branch of
+the tiles' tree whose tiles are clocked more than 10 ps before the latest, with
+the buffer that brings it closest, so that neighbouring tiles stay close. The
+``axi_clk`` tree serves only the register block, behind a chain of 14 BUFx4f
+buffers at its root that clocks its registers at the mean latency of the ``clk``
+registers.
 
 The insertion delay is the latency from a clock pin to the clock pins of the
 block's registers, tiles included and SRAMs left out. Balance the chip's tree
 against its mean over every register. The port budgets count from the mean of
-the top's own registers, which lies 5.0 ps earlier at SS and 0.1 ps later at FF
-(section Budgets). The specification limits the spread of the ``clk`` latency
+the top's own registers (section Budgets). The specification limits the spread of the ``clk`` latency
 across the hierarchy to 100 ps, and the step between neighbouring tiles' clock
 pins to 15 ps. The tiles' clock pins are measured at the first buffer inside
 each tile.
 
-.. list-table:: Clock latency in R20
+.. list-table:: Clock latency in R25
    :header-rows: 1
    :widths: 40 30 30
 
@@ -122,29 +123,31 @@ each tile.
      - SS
      - FF
    * - ``clk``, every register
-     - 630.9 to 684.2 ps, mean 663.3 ps
-     - 357.1 to 407.0 ps, mean 377.5 ps
+     - 526.4 to 566.4 ps
+     - 315.7 to 365.4 ps
    * - ``clk``, the top's own registers
-     - 630.9 to 684.2 ps, mean 658.3 ps
-     - 357.1 to 407.0 ps, mean 377.6 ps
+     - 535.9 to 566.4 ps, mean 547.8 ps
+     - 323.2 to 365.4 ps, mean 345.1 ps
    * - ``clk``, the tiles' registers
-     - 651.4 to 680.8 ps, mean 665.3 ps
-     - 366.5 to 392.6 ps, mean 377.5 ps
+     - 526.4 to 549.6 ps
+     - 315.7 to 341.8 ps
    * - ``clk``, the tiles' clock pins
-     - 388.9 to 401.4 ps
-     - 231.6 to 240.0 ps
+     - 306.8 to 317.2 ps
+     - 187.9 to 200.8 ps
    * - ``clk`` spread
-     - 53.3 ps
-     - 49.9 ps
+     - 40.0 ps
+     - 49.8 ps
    * - Largest step between neighbouring tiles' clock pins
-     - 11.2 ps (tiles 5 and 6, 13 and 14)
-     - 5.6 ps (tiles 11 and 12)
+     - 7.3 ps (tiles 3 and 4, 11 and 12)
+     - 6.2 ps (tiles 3 and 4, 11 and 12)
    * - ``axi_clk``, every register
-     - 421.4 to 423.1 ps, mean 422.1 ps
-     - 242.9 to 244.8 ps, mean 244.1 ps
+     - 542.8 to 544.4 ps, mean 543.6 ps
+     - 332.9 to 334.9 ps, mean 333.9 ps
 
-Both corners are within the limits. The ``axi_clk`` registers are clocked
-241.2 ps (SS) and 133.4 ps (FF) ahead of the mean of the ``clk`` registers.
+Both corners are within the limits. The ``axi_clk`` registers are clocked 4.1 ps
+(SS) and 11.1 ps (FF) ahead of the mean of the top's own ``clk`` registers. The
+figures are the skew check's, the mean of the early and late arrival, on the
+layout of R25 (SS in the run, FF by the same script on its build).
 
 
 Ports
@@ -267,12 +270,13 @@ input from a ``BUFx2_ASAP7_75t_R`` and load the stream and scan outputs with 5
 fF and the AXI outputs with 10 fF. Drive the block's inputs no more weakly and
 load its outputs no more heavily than that.
 
-The tiles' registers are clocked 7.0 ps later than the top's own at SS and
-0.1 ps earlier at FF on average (R20), since the clock tree stage delays the
-top's register tree to meet the tiles (specification, section Clock tree). The
-flat timing check judges the port paths too, with the tiles' netlists in place
-of their models, so its mean is taken over every register of the block. On that
-reference R20 gives these worst port paths in ``func``:
+The tiles' registers are clocked 15.5 ps earlier than the top's own at SS on
+average (R25, the ECO's figure), since the trees of LVT buffers reach the tiles
+faster and the clock tree stage adds no delay to the top's register tree
+(specification, section Clock tree). The flat timing check judges the port
+paths too, with the tiles' netlists in place of their models, so its mean is
+taken over every register of the block. On that reference R25 gives these worst
+port paths in ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -282,19 +286,15 @@ reference R20 gives these worst port paths in ``func``:
      - Worst input path, slack
      - Worst output path, slack
    * - SS setup
-     - +1.7 ps, ``egress_ready`` to the egress's held-heads register
-     - +83.5 ps, from the east reset register to ``egress_valid``
+     - +24.9 ps, ``ingress_valid`` to the ingress's token index register
+     - +73.8 ps, from the east reset register to ``egress_valid``
    * - FF hold
-     - +12.7 ps, ``s_axi_wdata[14]`` to the register block
-     - +29.3 ps, from the egress's beat register to ``egress_data[26]``
+     - +11.8 ps, ``ingress_data[116]`` to the ingress's beat register
+     - +33.4 ps, from a dequantizer bank register to ``scan_out[53]``
 
-In R18, before the top's registers were delayed, the tiles came 52.4 ps after
-the top's registers at SS, and the flat reference failed ``egress_ready`` by
-29.0 ps at setup and ``scan_out[52]`` by 20.6 ps at hold (run R19). In
-``shift`` the worst output path at FF hold is the same, at the same slack.
-Sign-off times the ports against the top's own registers, as the constraints
-intend. ``egress_ready`` has the least room on the flat reference: keep the
-chip's path into it within its budget.
+In ``shift`` the worst paths at FF hold are the same, at the same slack. The
+flat timing check holds the port paths to 10 ps of setup at SS. Sign-off times
+the ports against the top's own registers, as the constraints intend.
 
 
 Resets
@@ -441,13 +441,15 @@ at the top, because the drops of the two levels add.
      - Static IR drop
    * - ``kva_tile``
      - 1.0%
-     - 0.28% (sign-off run R20)
+     - 0.24% (sign-off run R25)
    * - ``fantail_kva``
      - 2.0%
-     - ``VDD`` 1.20%, ``VSS`` 1.14% (sign-off run R20)
+     - ``VDD`` 1.58%, ``VSS`` 1.33% (sign-off run R25)
 
 The top's figures are an estimate, since each SRAM is taken at 6 mW and the
-tiles at the power of their own run. The SRAMs' 6 mW stays an estimate until
+tiles at the power of their own run. The worst drop of R25 lies at a leaf
+buffer of the ``clk`` tree in the west region, 0.38 points above release 1.2's,
+since the tree's LVT buffers draw more current. The SRAMs' 6 mW stays an estimate until
 the design has a power analysis that covers them.
 
 Power at the workload
@@ -461,18 +463,18 @@ Power at the workload
      - Power
      - Run
    * - ``kva_tile``, one copy
-     - 10.28 mW on the tile bench's workload
-     - sign-off run R20
+     - 9.42 mW on the tile bench's workload
+     - sign-off run R25
    * - ``kva_tile``, all 16 copies
-     - 164.4 mW
-     - sign-off run R20
+     - 150.7 mW
+     - sign-off run R25
    * - ``fakeram_256x64``, one copy
      - 6 mW, assumed
      - Specification estimate
    * - ``fantail_kva``, whole block
-     - 273.0 mW at TT, with each tile at its own run's 10.28 mW; the SRAMs'
+     - 260.4 mW at TT, with each tile at its own run's 9.42 mW; the SRAMs'
        share is an estimate, since their Liberty has a typical view only
-     - sign-off run R20
+     - sign-off run R25
 
 
 Keep-outs
@@ -494,7 +496,8 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views that you receive from the final layout of
-each level into ``build/handoff/fantail_kva/`` and ``build/handoff/kva_tile/``,
+each level (2,239 s for release 1.3 from a clean checkout, with every check of
+the views passing) into ``build/handoff/fantail_kva/`` and ``build/handoff/kva_tile/``,
 without building the layouts again. Every text view begins with a line that
 says it is generated and from what, and nothing there is committed. The tile's
 LEF and Liberty are the ones that the top was built with, which are also
@@ -542,16 +545,17 @@ derate it by 10% instead of 5%.
 Register map revision B
 -----------------------
 
-Release 1.2 holds two tops. ``build/fantail_kva/`` is release 1.1's top with
-register map revision A, rebuilt exactly by make. ``build/header_error/`` is
-the same top after the functional ECO of revision B (``ERROR.OVER_LIMIT`` and
-``BAD_LENGTH``, see the interface specification, section Registers), made on
-release 1.1's finished layout with every other cell held in place. ``make
+Release 1.3 holds two tops. ``build/fantail_kva/`` is the release's top with
+register map revision A. ``build/header_error/`` is the same top after the
+functional ECO of revision B (``ERROR.OVER_LIMIT`` and ``BAD_LENGTH``, see the
+interface specification, section Registers), made on the release's finished
+layout with every other cell held in place. ``make
 handoff`` writes the ECO revision's views beside the release's, into
 ``build/handoff/fantail_kva_header_error/``, with the same names and the same
 kinds of file. Its LEF is the release's, line for line, and the hand-off
-fails if it is not, so a chip that was floorplanned with release 1.1 takes
-revision B without a change of outline, pins or keep-outs. Its netlists, SPEF
+fails if it is not, so a chip that was floorplanned with the release takes
+revision B without a change of outline, pins or keep-outs. Release 1.3 keeps the
+outline and pins of releases 1.1 and 1.2. Its netlists, SPEF
 and Liberty follow the changed register block, and the ECO's run record gives
 its timing against the release's.
 

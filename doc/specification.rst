@@ -1292,8 +1292,8 @@ on the estimated wires. The skew check holds the two means within 30 ps.
 Budgets
 =======
 
-Measured figures come from the runs listed in the run table, here the final
-run R20, built from a clean checkout.
+Measured figures come from the runs listed in the run table, here the release
+run R25, built from a clean checkout of commit a5f6579.
 
 .. list-table::
    :header-rows: 1
@@ -1306,45 +1306,69 @@ run R20, built from a clean checkout.
    * - Cells
      - Tile about 18,000 and top's own logic about 72,000 (section Sizes)
      - Synthesis count, sign-off size
-     - Tile 17,572, top 70,462 (R20)
+     - Tile 17,572, top 70,616 (R25)
    * - Utilization
      - 52% starting, tile and top logic regions
      - Floorplan check script
-     - Tile 53.9% after placement; top regions 52.1% west, 21.2% spine
-       channel, 56.4% east (R20)
+     - Tile 53.9% after placement; top regions 51.9% west, 20.3% spine
+       channel, 56.4% east (R25)
    * - SLVT cells
      - At most 32% of cells at each level
      - Own script
-     - 0.0% at both levels (R20)
+     - 0.0% at both levels (R25)
    * - Clock skew
      - 100 ps across the hierarchy, 15 ps between neighbouring tiles' clock
        pins
      - Flat skew script
-     - 53.3 ps across the hierarchy, 11.2 ps between neighbouring tiles
-       (R20)
+     - 40.0 ps across the hierarchy, 7.3 ps between neighbouring tiles
+       (R25)
    * - Static IR drop
      - 3% per rail in total, 1.0% in the tile and 2.0% at the top, with 6 mW
        per SRAM
      - Sign-off IR check at each level
-     - Tile 0.28%, top 1.20% on VDD and 1.14% on VSS (R20)
+     - Tile 0.24%, top 1.58% on VDD and 1.33% on VSS (R25)
    * - Tile chain latency
      - 5 cycles in every instance (``chain_latency_cycles``)
      - Tile testbench on RTL and netlists
-     - 5 on RTL and both netlists (R20)
+     - 5 on RTL and both netlists (R25)
    * - Throughput
      - ``token_cycles_x100`` at most 950, exactly 950 in the workload
      - Top testbench, workload run
-     - 950 on RTL (R20)
+     - 950 on RTL (R25)
    * - Switch stall
      - ``switch_cycles`` at most 287 (section Switch bound)
      - Top testbench, workload run
-     - 287 on RTL (R20)
+     - 287 on RTL (R25)
    * - Scan chains
      - At most 2,000 flops each, one clock domain each
      - Chain-length check, scan shift simulation
-     - Tile 3 x 1,489; top 14 x 1,910, 1,900 and 124 (R20)
+     - Tile 3 x 1,489; top 14 x 1,910, 1,900 and 124 (R25)
    * - Tile port budget
      - 60% of the period outside, hold padded for 15 ps of skew
      - Tile timing, flat hold timing at FF
-     - Across tile boundaries at least +27.8 ps hold at FF and +116.6 ps
-       setup at SS (R20)
+     - Across tile boundaries at least +39.5 ps hold at FF and +89.3 ps
+       setup at SS (R25)
+   * - Hold-repair cells
+     - At most 1,000 in each tile and 4,000 at the top
+     - Hold-repair cell count
+     - Tile 975, top 3,589 (R25)
+   * - ``axi_clk`` latency
+     - Mean of its registers within 30 ps of ``clk``'s at SS
+     - Flat skew script
+     - 4.1 ps early (R25)
+   * - Latest register clock
+     - At most 580 ps at SS over both levels
+     - Flat skew script
+     - 566.4 ps (R25)
+   * - Top setup
+     - At least +15 ps at SS in both modes, and +10 ps on the flat port paths
+     - Sign-off goals, flat timing script
+     - +21.7 ps in ``func``; flat ports +24.9 ps (R25)
+   * - Cell area
+     - Tile at most 3,350 um2, top at most 18,000 um2
+     - Sign-off goals
+     - Tile 3,307.7 um2, top 17,695.8 um2 (R25)
+   * - Power at TT on the workload
+     - Tile at most 10.0 mW, top at most 268 mW
+     - Sign-off goals
+     - Tile 9.42 mW, top 260.4 mW (R25)
