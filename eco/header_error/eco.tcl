@@ -475,12 +475,34 @@ foreach entry $eco_gates {
 }
 progress "eco: $retapped gate inputs moved to buffered copies of their registers and ports nearer the gates"
 
-# Return the flops of a clock, as {inst x y}
+# Return 1 if a clock net reaches a clock port through buffers and inverters alone, past no clock
+# gate
+proc free_clock_net {net} {
+  for {set depth 0} {$depth < 60} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+# Return the flops of a clock on its free tree, behind no clock gate, as {inst x y}. On release
+# 1.3's base the nearest flop of some new registers sat behind a clock gate of the dequantizer,
+# and the new registers took its gated clock (run R25).
 proc clock_flops {clock} {
   set flops {}
+  set judged [dict create]
   foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks $clock]] {
     set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
     if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $judged [$net getId]]} { dict set judged [$net getId] [free_clock_net $net] }
+    if {![dict get $judged [$net getId]]} continue
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
   }
