@@ -285,6 +285,17 @@ tree is shown for information only. Area is the placed standard-cell area.
      - not run
      - 3,308 and 17,696 (T7)
      - :doc:`r24_recovery_trials`
+   * - R25
+     - both, and the header error ECO
+     - a5f6579
+     - clean checkout to GDS, ECO, full sign-off of the tile, the top and the ECO, own checks of both tops (tile SIGNOFF PASS; top SIGNOFF OPEN: drc alone, pending as tool:; ECO SIGNOFF FAIL: gatesim, equiv, rtl)
+     - +21.7 and +19.9 (sign-off)
+     - 0
+     - +13.1 and +13.1 (sign-off)
+     - not judged
+     - 0 (router); 204 deck markers in 1 rule at each top, all in the SRAM abstract
+     - 3,308, 17,696 and 17,718
+     - :doc:`r25_release_signoff`
 
 Run times of the release
 ------------------------
@@ -297,6 +308,10 @@ other work running beside them:
 
    * - Command
      - Time
+   * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R25), at a5f6579, with the header error ECO and its sign-off (make exit 2 on the ECO's sign-off)
+     - 11,499 s
+   * - ``make -j2 handoff``, at 3902789 (release 1.3's build inputs), every hand-off check passing
+     - 2,239 s
    * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R22), at 4d6fcb5, with the header error ECO and its sign-off
      - 13,083 s
    * - ``.ci/run`` (``make -j2 ci``, empty ``HOME``), at 4d6fcb5: failed, since the tile's scan shift

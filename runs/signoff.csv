@@ -1,44 +1,44 @@
 name,figure,value
 fantail_kva,bench_switch_cycles,287
 fantail_kva,bench_token_cycles_x100,950
-fantail_kva,cell_area_um2,18943.7
-fantail_kva,core_area_um2,153663
-fantail_kva,die_area_um2,158549
+fantail_kva,cell_area_um2,17695.8
+fantail_kva,core_area_um2,153715
+fantail_kva,die_area_um2,158602
 fantail_kva,excepted_endpoints,288
 fantail_kva,exceptions,6
-fantail_kva,hold_slack_ns,0.01257
+fantail_kva,hold_slack_ns,0.013102
 fantail_kva,max_delays_ns,12.811
 fantail_kva,period_ns,0.937
-fantail_kva,power_mw,272.951
-fantail_kva,setup_slack_ns,0.004781
-fantail_kva,synth_cells,70441
+fantail_kva,power_mw,260.406
+fantail_kva,setup_slack_ns,0.021716
+fantail_kva,synth_cells,70616
 fantail_kva,timed_endpoints,129032
-fantail_kva,wire_length_um,1.40827e+06
+fantail_kva,wire_length_um,1.49571e+06
 fantail_kva_header_error,bench_switch_cycles,287
 fantail_kva_header_error,bench_token_cycles_x100,950
-fantail_kva_header_error,cell_area_um2,18965.4
-fantail_kva_header_error,core_area_um2,153663
-fantail_kva_header_error,die_area_um2,158549
+fantail_kva_header_error,cell_area_um2,17718.5
+fantail_kva_header_error,core_area_um2,153715
+fantail_kva_header_error,die_area_um2,158602
 fantail_kva_header_error,excepted_endpoints,322
 fantail_kva_header_error,exceptions,6
-fantail_kva_header_error,hold_slack_ns,0.012568
+fantail_kva_header_error,hold_slack_ns,0.013102
 fantail_kva_header_error,max_delays_ns,12.811
 fantail_kva_header_error,period_ns,0.937
-fantail_kva_header_error,power_mw,273.004
-fantail_kva_header_error,setup_slack_ns,0.010962
-fantail_kva_header_error,synth_cells,70450
+fantail_kva_header_error,power_mw,260.423
+fantail_kva_header_error,setup_slack_ns,0.019879
+fantail_kva_header_error,synth_cells,70883
 fantail_kva_header_error,timed_endpoints,129164
-fantail_kva_header_error,wire_length_um,1.40778e+06
+fantail_kva_header_error,wire_length_um,1.49828e+06
 kva_tile,bench_chain_latency_cycles,5
-kva_tile,cell_area_um2,3531.14
+kva_tile,cell_area_um2,3307.74
 kva_tile,core_area_um2,5945.29
 kva_tile,die_area_um2,6287.62
 kva_tile,excepted_endpoints,0
 kva_tile,exceptions,1
-kva_tile,hold_slack_ns,0.010311
+kva_tile,hold_slack_ns,0.014766
 kva_tile,period_ns,0.937
-kva_tile,power_mw,10.276
-kva_tile,setup_slack_ns,0.028691
+kva_tile,power_mw,9.41792
+kva_tile,setup_slack_ns,0.030236
 kva_tile,synth_cells,17572
 kva_tile,timed_endpoints,17966
-kva_tile,wire_length_um,136731
+kva_tile,wire_length_um,139073
