@@ -312,6 +312,8 @@ other work running beside them:
      - 11,499 s
    * - ``make -j2 handoff``, at 3902789 (release 1.3's build inputs), every hand-off check passing
      - 2,239 s
+   * - ``.ci/run`` (``make -j3 ci``, empty ``HOME``), at 4f6984d
+     - 1,004 s
    * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R22), at 4d6fcb5, with the header error ECO and its sign-off
      - 13,083 s
    * - ``.ci/run`` (``make -j2 ci``, empty ``HOME``), at 4d6fcb5: failed, since the tile's scan shift
