@@ -263,7 +263,7 @@ signoff-header_error: gds-header_error signoff-fantail_kva
 # a failure so that every check reports, and fails at the end.
 OWN_LEVEL_CHECKS := flat-timing skew targets scan-flush
 OWN_CHECK_GOALS := $(foreach check,$(OWN_LEVEL_CHECKS),$(foreach level,kva_tile fantail_kva,$(check)-$(level) $(check)-$(level)-fails)) \
-	hold-cells-kva_tile hold-cells-kva_tile-fails hold-cells-fantail_kva \
+	hold-cells-kva_tile hold-cells-kva_tile-fails hold-cells-fantail_kva hold-cells-fantail_kva-fails \
 	xcheck-kva_tile xcheck-kva_tile-fails xcheck-fantail_kva xcheck-fantail_kva-fails check-floorplan-fantail_kva \
 	internal-checks-fantail_kva internal-checks-fantail_kva-fails sram-pins-fantail_kva sram-pins-fantail_kva-fails
 .PHONY: own-checks
@@ -371,7 +371,7 @@ xcheck-kva_tile-fails xcheck-fantail_kva-fails: xcheck-%-fails:
 .PHONY: flat-timing flat-timing-kva_tile flat-timing-fantail_kva flat-timing-kva_tile-fails flat-timing-fantail_kva-fails
 .PHONY: skew skew-kva_tile skew-fantail_kva skew-kva_tile-fails skew-fantail_kva-fails
 .PHONY: targets targets-kva_tile targets-fantail_kva targets-kva_tile-fails targets-fantail_kva-fails
-.PHONY: hold-cells hold-cells-kva_tile hold-cells-fantail_kva hold-cells-kva_tile-fails
+.PHONY: hold-cells hold-cells-kva_tile hold-cells-fantail_kva hold-cells-kva_tile-fails hold-cells-fantail_kva-fails
 FLAT_CHECKS := build/checks2
 FLAT_THREADS := 4
 LEVEL_DIR_kva_tile := $(TILE)
@@ -429,10 +429,12 @@ targets-kva_tile targets-fantail_kva: targets-%:
 HOLD_LIMIT_kva_tile := 1000
 HOLD_LIMIT_fantail_kva := 4000
 
-# Count a level's hold-repair cells and leave the tool's exit in status: level, folder, fault
+# Count a level's hold-repair cells and leave the tool's exit in status: level, folder, fault, and
+# the layout's folder if not the level's own
+hold_db = $(if $(4),$(4),$(LEVEL_DIR_$(1)))/final.odb
 hold_cells = mkdir -p $(2); \
-	test -f $(LEVEL_DIR_$(1))/final.odb || { echo "FAIL inputs: $(LEVEL_DIR_$(1))/final.odb is missing"; exit 1; }; \
-	HOLD_LEVEL=$(1) HOLD_DB=$(LEVEL_DIR_$(1))/final.odb HOLD_REPORT=$(2)/hold_cells.rpt TILE_DIR=$(TILE) \
+	test -f $(hold_db) || { echo "FAIL inputs: $(hold_db) is missing"; exit 1; }; \
+	HOLD_LEVEL=$(1) HOLD_DB=$(hold_db) HOLD_REPORT=$(2)/hold_cells.rpt TILE_DIR=$(TILE) \
 	  HOLD_LIMIT=$(HOLD_LIMIT_$(1)) HOLD_DAMAGE=$(3) THREADS=$(FLAT_THREADS) \
 	  $(PNR) -threads $(FLAT_THREADS) -no_splash -exit scripts/hold_classes.tcl > $(2)/hold_cells.log 2>&1 \
 	  && status=0 || status=$$?; \
@@ -450,8 +452,9 @@ hold-cells-kva_tile hold-cells-fantail_kva: hold-cells-%:
 # The same checks on faults: a late clock behind tile 5's clock pin, or behind one chain register of the
 # tile alone, must fail hold into it and the skew limits; port paths left with 5 ps of setup slack must
 # fail the ports' 10 ps; clk at the top 600 ps later must fail the axi_clk mean and the latest clock;
-# SLVT cells, a wide channel and a late register file clock must fail the targets; a chain of 2,000
-# added delay cells must fail the tile's hold cell count
+# SLVT cells, a wide channel and a late register file clock must fail the targets; a chain of twice
+# the limit in added delay cells (2,000 in the tile, 8,000 at the top) must fail each level's hold
+# cell count
 LATE_HOLD_kva_tile := func/fast/hold/inputs.*west_data.3.
 LATE_HOLD_fantail_kva := func/fast/hold/top-tile.*u_tile_5/
 LATE_SKEW_kva_tile := skew/clk.*west_data.3.
@@ -495,13 +498,13 @@ targets-kva_tile-fails targets-fantail_kva-fails: targets-%-fails:
 	@$(call expect_failures,targets-$*-fails,$(FLAT_CHECKS)/targets_$*_late/regfile.log,regfile/R1.*g_head.2.)
 	@echo "targets-$*-fails: the damaged layout and the late register file clock were caught"
 
-hold-cells-kva_tile-fails:
-	@$(call hold_cells,kva_tile,$(FLAT_CHECKS)/hold_cells_kva_tile_chain,tests/cases/hold_chain.tcl); \
-	if [ $$status -eq 0 ] || ! grep -qE '^ERROR: [0-9]+ hold-repair cells, over the limit of $(HOLD_LIMIT_kva_tile)$$' \
-	    $(FLAT_CHECKS)/hold_cells_kva_tile_chain/hold_cells.log; then \
-	  echo "hold-cells-kva_tile-fails: the count passed a chain of 2,000 added delay cells"; exit 1; \
+hold-cells-kva_tile-fails hold-cells-fantail_kva-fails: hold-cells-%-fails:
+	@$(call hold_cells,$*,$(FLAT_CHECKS)/hold_cells_$*_chain,tests/cases/hold_chain.tcl); \
+	if [ $$status -eq 0 ] || ! grep -qE '^ERROR: [0-9]+ hold-repair cells, over the limit of $(HOLD_LIMIT_$*)$$' \
+	    $(FLAT_CHECKS)/hold_cells_$*_chain/hold_cells.log; then \
+	  echo "hold-cells-$*-fails: the count passed a chain of twice $(HOLD_LIMIT_$*) added delay cells"; exit 1; \
 	fi; \
-	echo "hold-cells-kva_tile-fails: the added chain was caught"
+	echo "hold-cells-$*-fails: the added chain was caught"
 
 # Top picture with its standard cells and signal wires, drawn by KLayout from the final DEF
 .PHONY: picture-fantail_kva-routed

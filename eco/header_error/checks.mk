@@ -38,21 +38,50 @@ targets-header_error:
 	( $(call check_run,$(call flat_env,fantail_kva,func,slow,$(HE_TARGETS),,$(HE)),regfile_slack.tcl,$(HE_TARGETS)/regfile.log) ) || status=1; \
 	exit $$status
 
-# The same checks on the top's faults: a late clock behind tile 5's clock pin, SLVT cells with a
-# wide channel, and a late register file clock
+# Hold-repair cells of the patched top, against the top's limit
+.PHONY: hold-cells-header_error hold-cells-header_error-fails
+HE_HOLD := $(FLAT_CHECKS)/hold_cells_header_error
+
+hold-cells-header_error:
+	@$(call hold_cells,fantail_kva,$(HE_HOLD),,$(HE)); \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS: ' $(HE_HOLD)/hold_cells.log; then \
+	  grep -q '^ERROR' $(HE_HOLD)/hold_cells.log || tail -5 $(HE_HOLD)/hold_cells.log; \
+	  echo "hold-cells-header_error: exit $$status, log in $(HE_HOLD)/hold_cells.log"; exit 1; \
+	fi; \
+	echo "hold-cells-header_error: at most $(HOLD_LIMIT_fantail_kva) cells, classes in $(HE_HOLD)/hold_cells.rpt"
+
+# The same checks on the top's faults: a late clock behind tile 5's clock pin, port paths left with
+# 5 ps of setup slack, clk 600 ps later at its port, SLVT cells with a wide channel, a late register
+# file clock, and a chain of 8,000 added delay cells
 flat-timing-header_error-fails:
 	@if ( $(call check_run,$(call flat_env,fantail_kva,func,fast,$(HE_FLAT)_late,tests/cases/clock_late.tcl,$(HE)),flat_timing.tcl,$(HE_FLAT)_late/func_fast.log) ); then \
 	  echo "flat-timing-header_error-fails: the check passed a late clock"; exit 1; \
 	fi
 	@$(call expect_failures,flat-timing-header_error-fails,$(HE_FLAT)_late/func_fast.log,$(LATE_HOLD_fantail_kva))
-	@echo "flat-timing-header_error-fails: the late clock was caught"
+	@if ( $(call check_run,$(call flat_env,fantail_kva,func,slow,$(HE_FLAT)_ports,tests/cases/port_slack.tcl,$(HE)),flat_timing.tcl,$(HE_FLAT)_ports/func_slow.log) ); then \
+	  echo "flat-timing-header_error-fails: the check passed port paths with 5 ps of setup slack"; exit 1; \
+	fi
+	@$(call expect_failures,flat-timing-header_error-fails,$(HE_FLAT)_ports/func_slow.log,$(PORT_SETUP))
+	@echo "flat-timing-header_error-fails: the late clock and the short setup slack on the ports were caught"
 
 skew-header_error-fails:
 	@if ( $(call check_run,$(call flat_env,fantail_kva,func,slow,$(HE_SKEW)_late,tests/cases/clock_late.tcl,$(HE)),clock_skew.tcl,$(HE_SKEW)_late/func_slow.log) ); then \
 	  echo "skew-header_error-fails: the check passed a late clock"; exit 1; \
 	fi
 	@$(call expect_failures,skew-header_error-fails,$(HE_SKEW)_late/func_slow.log,$(LATE_SKEW_fantail_kva))
-	@echo "skew-header_error-fails: the late clock was caught"
+	@if ( $(call check_run,$(call flat_env,fantail_kva,func,slow,$(HE_SKEW)_root,tests/cases/clock_root_late.tcl,$(HE)),clock_skew.tcl,$(HE_SKEW)_root/func_slow.log) ); then \
+	  echo "skew-header_error-fails: the check passed a late clk root"; exit 1; \
+	fi
+	@$(call expect_failures,skew-header_error-fails,$(HE_SKEW)_root/func_slow.log,$(ROOT_SKEW_fantail_kva))
+	@echo "skew-header_error-fails: the late clock and the late clk root were caught"
+
+hold-cells-header_error-fails:
+	@$(call hold_cells,fantail_kva,$(HE_HOLD)_chain,tests/cases/hold_chain.tcl,$(HE)); \
+	if [ $$status -eq 0 ] || ! grep -qE '^ERROR: [0-9]+ hold-repair cells, over the limit of $(HOLD_LIMIT_fantail_kva)$$' \
+	    $(HE_HOLD)_chain/hold_cells.log; then \
+	  echo "hold-cells-header_error-fails: the count passed a chain of twice $(HOLD_LIMIT_fantail_kva) added delay cells"; exit 1; \
+	fi; \
+	echo "hold-cells-header_error-fails: the added chain was caught"
 
 targets-header_error-fails:
 	@if ( $(call check_run,LEVEL=fantail_kva STAGE=final BUILD_DIR=$(HE) DAMAGE=tests/cases/layout_bad.tcl,check_targets.tcl,$(HE_TARGETS)_bad/final.log) ); then \
@@ -176,7 +205,7 @@ internal-checks-header_error-fails:
 	@echo "internal-checks-header_error-fails: the inverted gate clock was caught in every run"
 
 # Every check of the ECO and its twin. Make goes on past a failure so that every check reports.
-HE_CHECKS := flat-timing skew targets scan-flush xcheck sram-pins internal-checks
+HE_CHECKS := flat-timing skew targets hold-cells scan-flush xcheck sram-pins internal-checks
 OWN_CHECK_GOALS_HEADER_ERROR := $(foreach check,$(HE_CHECKS),$(check)-header_error $(check)-header_error-fails)
 .PHONY: own-checks-header_error
 own-checks-header_error: header-error-src gds-header_error

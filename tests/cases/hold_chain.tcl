@@ -1,26 +1,40 @@
 # Hold-repair fault for the hold cell count's test
 
-# Find the first register with its data pin wired
+# Find the first scan register whose data pin a logic cell drives, so that the chain lies on a
+# timed path (at the top, the first register is a reset synchronizer's first stage, tied high)
 set register {}
 foreach inst [$block getInsts] {
-  if {![regexp {^S?DF} [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
   set data [$inst findITerm D]
-  if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+  set driven 0
+  foreach iterm [[$data getNet] getITerms] {
+    if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} { set driven 1 }
+  }
+  if {$driven} {
     set register $inst
     break
   }
 }
-if {$register eq ""} { error "fault: no register with its data pin wired" }
+if {$register eq ""} { error "fault: no scan register with a driven data pin" }
 
-# Put a chain of 2,000 delay cells in front of it, named as the repair names its own. That is twice
-# the tile's limit, so the count must pass the limit whatever the layout holds.
+# Put a chain of delay cells in front of it, twice the level's limit and named as the repair names
+# its own, so that the count must pass the limit whatever the layout holds: 2,000 in a tile, 8,000
+# at the top
+if {![info exists ::env(HOLD_LIMIT)] || ![string is integer -strict $::env(HOLD_LIMIT)]} {
+  error "fault: HOLD_LIMIT is not set"
+}
+set count [expr {2 * $::env(HOLD_LIMIT)}]
 set master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
-if {[$block findInst hold9000000] ne "NULL"} { error "fault: hold9000000 is already in the layout" }
+set first 9000000
+foreach index [list 0 [expr {$count - 1}]] {
+  if {[$block findInst hold[expr {$first + $index}]] ne "NULL"} { error "fault: hold[expr {$first + $index}] is already in the layout" }
+}
 lassign [$register getLocation] x y
 set net [$data getNet]
 $data disconnect
-for {set index 0} {$index < 2000} {incr index} {
-  set cell [odb::dbInst_create $block $master hold[expr {9000000 + $index}]]
+for {set index 0} {$index < $count} {incr index} {
+  set cell [odb::dbInst_create $block $master hold[expr {$first + $index}]]
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   [$cell findITerm A] connect $net
@@ -28,4 +42,4 @@ for {set index 0} {$index < 2000} {incr index} {
   [$cell findITerm Y] connect $net
 }
 $data connect $net
-puts "fault: 2000 delay cells hold9000000 to hold9001999 in front of [$register getName]/D"
+puts "fault: $count delay cells hold$first to hold[expr {$first + $count - 1}] in front of [$register getName]/D"

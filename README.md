@@ -136,7 +136,7 @@ of the sources on that copy.
 | `make signoff` | both levels to GDS, the header error ECO of the top, the sign-off runs of both levels and of the ECO (each after the one it builds on), the top's equivalence proof and every own check of the release and of the ECO; `SIGNOFF_FLAGS=--record` records the runs in `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, and the top's SDC for each mode), and the same views of the ECO's top into `build/handoff/fantail_kva_header_error/`, whose LEF must equal the release's |
 | `make commit-views-kva_tile` | copies the tile's built views into `views/` |
-| `make own-checks` | flat timing, skew, layout targets, hold-repair cell counts, scan shift and reset checks of both levels, the top's bound testbench checks and its M4 spacing at the SRAMs' pins, each with its damaged input (the top's cell count has none) |
+| `make own-checks` | flat timing, skew, layout targets, hold-repair cell counts, scan shift and reset checks of both levels, the top's bound testbench checks and its M4 spacing at the SRAMs' pins, each with its damaged input |
 | `make own-checks-header_error` | the top's own checks on the header error ECO's layout and patched sources, each with its damaged input, in folders named `*_header_error` |
 | `make equiv-fantail_kva` | proves the synthesized top equal to its RTL |
 | `make gds-header_error` | applies the header error patch to a copy of the sources, synthesizes it, and runs the ECO script `eco/header_error/eco.tcl` on the release's finished top, into `build/header_error/` |
