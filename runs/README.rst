@@ -296,6 +296,28 @@ tree is shown for information only. Area is the placed standard-cell area.
      - 0 (router); 204 deck markers in 1 rule at each top, all in the SRAM abstract
      - 3,308, 17,696 and 17,718
      - :doc:`r25_release_signoff`
+   * - R26
+     - both, and the header error ECO
+     - 332c3c0
+     - clean checkout to GDS, ECO with its clocking fixed, full sign-off of the tile, the top and the ECO, own checks of both tops (tile SIGNOFF PASS; top SIGNOFF OPEN: drc alone, pending as tool:; cut off by a machine shutdown in the ECO's sign-off, after its equiv, gatesim and frozen checks passed)
+     - +21.7 and +35.4 (sign-off; the ECO's in the flat check)
+     - 0
+     - +13.1 and +13.1 (sign-off; the ECO's in the flat check)
+     - not judged
+     - 0 (router); 204 deck markers in 1 rule at the top, all in the SRAM abstract
+     - 3,308 and 17,696
+     - :doc:`r26_release_signoff`
+   * - R27
+     - both, and the header error ECO
+     - 18e6465
+     - clean checkout to GDS, ECO, full sign-off of the tile, the top and the ECO, own checks of both tops (tile SIGNOFF PASS, its lock check run beside it; top and ECO SIGNOFF OPEN: drc alone, pending as tool:, the ECO's frozen items and goals passing)
+     - +21.7 and +19.0 (sign-off)
+     - 0
+     - +13.1 and +13.1 (sign-off)
+     - not judged
+     - 0 (router); 204 deck markers in 1 rule at each top, all in the SRAM abstract
+     - 3,308, 17,696 and 17,717
+     - :doc:`r27_release_signoff`
 
 Run times of the release
 ------------------------
@@ -308,6 +330,16 @@ other work running beside them:
 
    * - Command
      - Time
+   * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R27), at 18e6465, with the header error ECO and its sign-off (make exit 0)
+     - 8,214 s
+   * - ``make -j2 handoff``, at 18e6465 (release 1.3), beside run R27, every hand-off check passing
+     - 1,637 s
+   * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R26), at 332c3c0: cut off by a machine shutdown in the ECO's sign-off, after more than 2 h 40 min
+     - none
+   * - ``make -j2 handoff``, at 332c3c0, beside run R26, every hand-off check passing
+     - 2,639 s
+   * - ``.ci/run`` (``make -j3 ci``, empty ``HOME``), the repository's CI at 332c3c0
+     - 972 s
    * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R25), at a5f6579, with the header error ECO and its sign-off (make exit 2 on the ECO's sign-off)
      - 11,499 s
    * - ``make -j2 handoff``, at 3902789 (release 1.3's build inputs), every hand-off check passing
