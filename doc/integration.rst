@@ -15,8 +15,11 @@ The top's final run is R25, built from a clean checkout of commit a5f6579
 (release 1.3) together with the tile that it instantiates. Its floorplan, grid
 and pins are those of R18, whose scripts did not change since, so the outline,
 pin offsets, scan chain lengths and grid figures read from R18's layout hold
-for R25; the clock, timing, IR drop and power figures come from R25. The
-sign-off verdict of both levels is given in the README.
+for R25; the clock, timing, IR drop and power figures come from R25. Run R27,
+one ``make signoff`` from a clean checkout of commit 18e6465, the release
+commit, built the tile and the top again from unchanged inputs with the same
+figures, and applied and signed off the header error ECO. The sign-off verdict
+of both levels and of the ECO is given in the README.
 
 
 Outline and orientation
@@ -25,7 +28,7 @@ Outline and orientation
 .. figure:: images/fantail_kva_routed.png
    :width: 100%
 
-   The routed block in R0, run R25. The SRAMs stand in the west region, the
+   The routed block in R0, run R27. The SRAMs stand in the west region, the
    two tile rows lie north and south of the spine channel, and the east region
    holds the output side.
 

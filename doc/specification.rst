@@ -1293,7 +1293,9 @@ Budgets
 =======
 
 Measured figures come from the runs listed in the run table, here the release
-run R25, built from a clean checkout of commit a5f6579.
+run R25, built from a clean checkout of commit a5f6579. Run R27, from a clean
+checkout of the release commit 18e6465, built the same levels again from
+unchanged inputs with the same figures.
 
 .. list-table::
    :header-rows: 1
