@@ -334,6 +334,8 @@ other work running beside them:
      - 8,214 s
    * - ``make -j2 handoff``, at 18e6465 (release 1.3), beside run R27, every hand-off check passing
      - 1,637 s
+   * - ``.ci/run`` (``make -j3 ci``, empty ``HOME``), at 18e6465, after run R27 with nothing beside it
+     - 704 s
    * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R26), at 332c3c0: cut off by a machine shutdown in the ECO's sign-off, after more than 2 h 40 min
      - none
    * - ``make -j2 handoff``, at 332c3c0, beside run R26, every hand-off check passing
