@@ -237,8 +237,10 @@ header order. Beat j (0 to 31) holds head h = j / 8, and element n (0 to 15)
 at bits [16n+15:16n] is the BF16 output of head h, channel 16 (j % 8) + n.
 ``egress_first`` is 1 on beat 0 and ``egress_last`` on beat 31, and both are
 0 on the others. The message of a malformed header is 32 beats of 0 with
-``egress_first`` on the first and ``egress_last`` on the last. A message cut
-off by a core reset is the only message that has fewer than 32 beats.
+``egress_first`` on the first and ``egress_last`` on the last. A message can
+leave before the last beats of its sequence have been taken (the padding of
+its last page, or the query beats of a malformed header). A message cut off
+by a core reset is the only message that has fewer than 32 beats.
 
 Your receiver need not be reset with the block. When it sees ``egress_first``
 it must discard any message that it has not completed, because that message
@@ -289,7 +291,7 @@ entries that revision A lacks are marked.
      - RO
      - 0x00000000
      - [0] ``BUSY``: a header has been accepted and its message is not yet
-       fully sent.
+       fully sent, with the delay given in section AXI behaviour.
    * - 0x010
      - ``ERROR``
      - W1C
@@ -366,8 +368,9 @@ AXI behaviour
 
 Events from the core (a bad header, a saturated word, a framing error, a
 dropped beat, a completed message) are counted or flagged exactly once each,
-even when two of them fall in one ``axi_clk`` cycle. ``STATUS.BUSY`` is sampled
-at the edge at which the read is accepted.
+even when two of them fall in one ``axi_clk`` cycle. ``STATUS.BUSY`` changes
+at the second ``clk`` edge after a header or the last beat of a message is
+taken, and it is sampled at the edge at which the read is accepted.
 
 Each event is counted at one ``axi_clk`` edge, its count edge. A beat dropped
 at a ``clk`` edge e has the first ``axi_clk`` edge after ``clk`` edge e + 1 as
@@ -388,10 +391,9 @@ the one before. These boundaries follow:
   from E - 4 on are counted afterwards.
 * A W1C write of ``ERROR`` accepted at edge E leaves set every flag whose event
   counts at E or later.
-* Events whose count edge comes while ``axi_rst_n`` is low or at the first two
-  ``axi_clk`` edges after it rises are lost. Beats dropped and messages
-  completed after the first ``axi_clk`` edge that follows the release are
-  counted.
+* Events whose count edge comes while ``axi_rst_n`` is low or at the first
+  four ``axi_clk`` edges after it rises are lost, and those from the fifth
+  edge on are counted.
 
 
 Resets at the ports
@@ -442,9 +444,9 @@ Requests that meet
        write has risen latches the new limit. Between the two the order is
        free.
    * - A write of ``CONTROL`` with ``ENABLE`` = 0 and a header offered
-     - The same windows apply. A header taken before the write runs to
-       completion, and none is taken after ``s_axi_bvalid`` has risen until
-       ``ENABLE`` returns to 1. Between the two the order is free.
+     - A header taken at or before the second ``clk`` edge after the write
+       is accepted runs to completion, and none is taken after that edge
+       until ``ENABLE`` returns to 1.
    * - ``ENABLE`` at 0 and beats without ``ingress_first`` offered where a
        header is expected
      - ``ingress_ready`` is low, so nothing is taken or counted.
@@ -488,8 +490,10 @@ Requests that meet
        reset values.
    * - ``axi_rst_n`` during ingress or egress traffic
      - The streams are unaffected. A header accepted while ``axi_rst_n`` is
-       held latches ``ENABLE`` = 1 and ``TOKEN_LIMIT`` = 0xFFFF. Events that
-       arrive while the registers are in reset are lost.
+       held latches ``ENABLE`` = 1 and ``TOKEN_LIMIT`` = 0xFFFF if it comes
+       later than the third ``axi_clk`` edge after the pin falls, and an
+       earlier one can latch the old values. Events that arrive while the
+       registers are in reset are lost.
    * - A transfer offered in the first cycle after a reset ends
      - It waits until ready rises (section Resets at the ports), and is then
        taken normally.

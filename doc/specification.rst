@@ -285,10 +285,12 @@ An ``axi_clk`` reset alone returns every register to its reset value and drops
 the AXI transaction in flight without a response. The core keeps running with
 the configuration it latched at the current sequence's header. A header
 accepted while ``axi_rst_n`` is held sees the reset values (``ENABLE`` 1,
-``TOKEN_LIMIT`` 0xFFFF). The synchronizer output falls after the second
-``axi_clk`` edge after ``axi_rst_n`` falls and rises after the fourth edge
-after it rises. It resets the register block and closes the AXI outputs in the
-same cycles, and events that would be counted while it is low are lost.
+``TOKEN_LIMIT`` 0xFFFF) if it comes later than the third ``axi_clk`` edge
+after the pin falls, and an earlier one can latch the old values. The
+synchronizer output falls after the second ``axi_clk`` edge after
+``axi_rst_n`` falls and rises after the fourth edge after it rises. It resets
+the register block and closes the AXI outputs in the same cycles, and events
+that would be counted while it is low are lost.
 
 Scan mode
 ---------
@@ -323,8 +325,8 @@ single precision. The following rules apply everywhere:
 * An input with exponent 0 (zero or subnormal) reads as zero. An input with
   exponent 255 is not special. It reads as the finite number 2^128 x 1.f, and
   the block recognises no Inf or NaN.
-* A zero result is +0. A result whose magnitude after rounding is below
-  2^-126 is flushed to +0.
+* A zero result is +0. A result whose magnitude, rounded to the format's
+  precision with an unbounded exponent, is below 2^-126 is flushed to +0.
 * A BF16 result that rounds above 0x7F7F in magnitude saturates to 0x7F7F with
   its sign. An FP32 result above 0x7F7FFFFF saturates to 0x7F7FFFFF with its
   sign.
