@@ -23,6 +23,7 @@
                          "+case=saturation",
                          "+case=special+edges",
                          "+case=long",
+                         "+case=late_beats",
                          "+case=reset +test=registers",
                          "+case=random +test=random +seed=1",
                          "+case=random +test=random +seed=2"]},

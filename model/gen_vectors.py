@@ -183,6 +183,7 @@ class TopCase:
     token_limit: int = model.DEFAULT_TOKEN_LIMIT
     expected_error: int = 0
     specs: list = field(default_factory=list)
+    delays: list = None
 
 
 def build_top(name, specs, expected_error=0):
@@ -385,6 +386,70 @@ def case_long():
                                          [bf16(1.0 / 32), bf16(0.5), bf16(1.0 / 32), bf16(0.5)]))
         spec.pages.append(Page([BF16_ONE] * model.CHANNELS, [BF16_ZERO] * model.CHANNELS, tokens))
     return build_top("long", [spec])
+
+
+# Late beats: sequence switches behind beats that are held back
+
+LATE_SWITCH_HOLD = 1100
+LATE_DRAIN_HOLD = 1000
+LATE_BEAT_HOLD = 80
+LATE_DRAIN_BEAT = 26
+LATE_PHASES = 8
+
+
+def first_value_beat(slot):
+    return model.token_beat(slot) + 4
+
+
+def value_scale_beat(slot):
+    return model.token_beat(slot | 1) + 8
+
+
+# Groups of pairs: count, whether each pair steps one cycle along the frame grid, the page beat of
+# the first sequence held back before the switch, and the page beat of the second sequence held
+# back once the first has drained
+LATE_GROUPS = (
+    (3 * LATE_PHASES, False, value_scale_beat(31), first_value_beat(0)),
+    (LATE_PHASES, True, value_scale_beat(31), model.token_beat(0)),
+    (LATE_PHASES, True, value_scale_beat(31), value_scale_beat(0)),
+    (LATE_PHASES, True, first_value_beat(31), first_value_beat(0)),
+)
+
+
+def late_pair(rng, idle, switch_beat, late_beat):
+    # A one-page sequence whose held-back beat is followed at once by the header of a
+    # one-token sequence. The one-token sequence waits until the first has drained, then
+    # sends the rest of its page with one beat held back.
+    first = random_sequence(rng, model.PAGE_TOKENS, random_gains(rng))
+    second = random_sequence(rng, 1, random_gains(rng))
+    first_beats = encode_sequence(first)
+    beats = first_beats + encode_sequence(second)
+    delays = [0] * len(beats)
+    page = 1 + model.QUERY_BEATS
+    delays[0] = idle
+    delays[page + switch_beat] = LATE_SWITCH_HOLD
+    delays[len(first_beats) + page + LATE_DRAIN_BEAT] = LATE_DRAIN_HOLD
+    delays[len(first_beats) + page + late_beat] = LATE_BEAT_HOLD
+    return [first, second], beats, delays
+
+
+def case_late_beats():
+    # The first group idles 0 to 23 cycles before its pairs. The others idle up to 7 cycles, so
+    # that each pair starts one cycle later in the frame grid than the one before when no beat
+    # is stalled.
+    rng = random.Random(1012)
+    specs = []
+    beats = []
+    delays = []
+    for count, stepped, switch_beat, late_beat in LATE_GROUPS:
+        start = len(beats) + sum(delays)
+        for pair in range(count):
+            idle = (start + pair - len(beats) - sum(delays)) % LATE_PHASES if stepped else pair
+            pair_specs, pair_beats, pair_delays = late_pair(rng, idle, switch_beat, late_beat)
+            specs += pair_specs
+            beats += pair_beats
+            delays += pair_delays
+    return TopCase("late_beats", beats, specs=specs, delays=delays)
 
 
 # Edge case: chain compares, exact zero sums and the exact fix() minimum
@@ -989,6 +1054,9 @@ def write_top(case):
     sizes = [len(case.beats), len(result.egress), result.headers, result.error]
     write_lines(folder, "sizes.hex", [f"{value:08x}" for value in sizes])
     write_lines(folder, "flags.hex", [f"{value:08x}" for value in flags])
+    if case.delays is not None:
+        assert len(case.delays) == len(case.beats), case.name
+        write_lines(folder, "delays.hex", [f"{value:08x}" for value in case.delays])
 
     scores = [model.to_float(score, model.FP32_FRACTION_BITS)
               for trace in result.traces for token in trace.scores for score in token]
@@ -999,6 +1067,9 @@ def write_top(case):
           f"{result.messages} messages (tokens {counts}), error 0x{result.error:x}, "
           f"limit 0x{case.token_limit:04x}, scores {min(scores):.3g}..{max(scores):.3g}, "
           f"saturated words {saturated} in {flagged} messages")
+    if case.delays is not None:
+        held = [value for value in case.delays if value]
+        print(f"{case.name}: {len(held)} beats held back, {min(held)} to {max(held)} cycles")
 
 
 def write_tile(case):
@@ -1044,7 +1115,7 @@ def write_tile(case):
 
 def main():
     for builder in (case_workload, case_refill, case_reset, case_bad_header, case_saturation, case_special,
-                    case_random, case_edges, case_long):
+                    case_random, case_edges, case_long, case_late_beats):
         write_top(builder())
     for builder in (case_tile_basic, case_tile_special, case_tile_edges, case_tile_long):
         write_tile(builder())

@@ -21,6 +21,8 @@ module fantail_kva_tb;
   localparam int PAGE_BEATS = 304;
   localparam int PAGE_TOKENS = 32;
   localparam int MESSAGE_BEATS = 32;
+  localparam int HEAD_BEATS = 8;
+  localparam int FRAME_CYCLES = 8;
 
   // bounds from the specification
   localparam int TOKEN_CYCLES_BOUND = 950;
@@ -138,16 +140,19 @@ module fantail_kva_tb;
   logic [259:0] file_egress [0:MAX_OUTPUT_BEATS-1];
   logic [31:0]  sizes [0:3];
   logic [31:0]  file_flags [0:MAX_SEQUENCES-1];
+  logic [31:0]  file_delays [0:MAX_BEATS-1];
   int           file_beats;
   int           file_outputs;
   int           file_headers;
   logic [31:0]  file_error;
+  longint       file_delay_total;
 
   // stream as sent, with the expected output in header order
   logic [128:0] stream [0:MAX_BEATS-1];
   logic [256:0] expect_out [0:MAX_OUTPUT_BEATS-1];
   int           stream_length;
   int           expect_length;
+  int           stream_delay [0:MAX_BEATS-1];
   int           beat_kind [0:MAX_BEATS-1];
   int           beat_message [0:MAX_BEATS-1];
   int           accept_cycle [0:MAX_BEATS-1];
@@ -196,6 +201,7 @@ module fantail_kva_tb;
   bit           ingress_enable;
   int           ingress_gap_percent;
   int           send_index;
+  int           offer_wait;
   bit           ingress_accepted_last;
   int           parse_state;
   int           query_left;
@@ -218,6 +224,7 @@ module fantail_kva_tb;
   int           last_message_done;
   int           wrong_beats;
   int           message_wrong [0:MAX_SEQUENCES-1];
+  string        first_wrong_word;
   bit           egress_was_stalled;
   logic [255:0] egress_held_data;
   logic         egress_held_first;
@@ -319,6 +326,7 @@ module fantail_kva_tb;
 
   task automatic add_beat(input logic first, input logic [127:0] data);
     stream[stream_length] = {first, data};
+    stream_delay[stream_length] = 0;
     stream_length = stream_length + 1;
   endtask
 
@@ -361,6 +369,7 @@ module fantail_kva_tb;
     int message;
     int real_message;
     int query_beat;
+    int placed;
     logic [131:0] line;
     logic first;
 
@@ -378,6 +387,7 @@ module fantail_kva_tb;
     for (int index = 0; index < file_beats; index++) begin
       line = file_ingress[index];
       first = line[128];
+      placed = stream_length;
       if (state == EXPECT_HEADER && first) begin
         message_flags[expect_length / MESSAGE_BEATS] = file_flags[message];
         for (int beat = 0; beat < MESSAGE_BEATS; beat++) begin
@@ -410,6 +420,7 @@ module fantail_kva_tb;
       end else begin
         add_beat(first, line[127:0]);
       end
+      stream_delay[placed] = file_delays[index];
       if (state == EXPECT_HEADER && real_message == junk_after_message && junk_between > 0) begin
         add_junk(junk_between);
         junk_between = 0;
@@ -502,6 +513,8 @@ module fantail_kva_tb;
     int outputs;
     int headers;
     logic [31:0] raised;
+    int held;
+    int longest;
 
     names[0] = "ingress.hex";
     names[1] = "egress.hex";
@@ -517,6 +530,7 @@ module fantail_kva_tb;
     file_outputs = 0;
     file_headers = 0;
     file_error = 0;
+    file_delay_total = 0;
     for (int part = 0; part < case_count; part++) begin
       folder = {"tests/cases/", cases[part], "/"};
       foreach (names[index]) begin
@@ -544,6 +558,40 @@ module fantail_kva_tb;
       $readmemh({folder, "ingress.hex"}, file_ingress, file_beats, file_beats + beats - 1);
       $readmemh({folder, "egress.hex"}, file_egress, file_outputs, file_outputs + outputs - 1);
       $readmemh({folder, "flags.hex"}, file_flags, file_headers, file_headers + headers - 1);
+
+      // take the offer delays from delays.hex where the case has one, else offer every beat at once
+      for (int index = file_beats; index < file_beats + beats; index++) begin
+        file_delays[index] = 0;
+      end
+      handle = $fopen({folder, "delays.hex"}, "r");
+      if (handle != 0) begin
+        $fclose(handle);
+        file_delays[file_beats + beats - 1] = 32'hFFFF_FFFF;
+        $readmemh({folder, "delays.hex"}, file_delays, file_beats, file_beats + beats - 1);
+        if (file_delays[file_beats + beats - 1] === 32'hFFFF_FFFF) begin
+          $display("%s: ERROR case %s has fewer lines in delays.hex than ingress beats", test_name, cases[part]);
+          $display("BENCH FAIL");
+          $finish;
+        end
+        held = 0;
+        longest = 0;
+        for (int index = file_beats; index < file_beats + beats; index++) begin
+          if (file_delays[index] >= PROGRESS_TIMEOUT) begin
+            $display("%s: ERROR case %s holds back beat %0d for %0d cycles, beyond the watchdog's %0d", test_name,
+                     cases[part], index - file_beats, file_delays[index], PROGRESS_TIMEOUT);
+            $display("BENCH FAIL");
+            $finish;
+          end
+          if (file_delays[index] != 0) begin
+            held = held + 1;
+            file_delay_total = file_delay_total + file_delays[index];
+          end
+          if (file_delays[index] > longest) begin
+            longest = file_delays[index];
+          end
+        end
+        $display("%s: case %s holds back %0d beats, up to %0d cycles", test_name, cases[part], held, longest);
+      end
 
       // the messages' own flags must add up to the case's final flags
       raised = 0;
@@ -596,10 +644,13 @@ module fantail_kva_tb;
 
   // Drivers
 
-  // Offer stream beats, holding each one until it is taken.
+  // Offer stream beats, each after its case delay, and hold each one until it is taken.
   always @(negedge clk) begin
     if (!ingress_enable || ingress_hold || send_index >= stream_length) begin
       ingress_valid = 1'b0;
+    end else if (offer_wait > 0) begin
+      ingress_valid = 1'b0;
+      offer_wait = offer_wait - 1;
     end else begin
       if (!(ingress_valid && !ingress_accepted_last)) begin
         ingress_random_state = xorshift(ingress_random_state);
@@ -677,6 +728,10 @@ module fantail_kva_tb;
     int message;
     logic [256:0] want;
     logic want_first;
+    int head;
+    int channel;
+    int words;
+    string located;
     if (queue_head == queue_tail) begin
       report_error($sformatf("output beat with no message expected: first %0d last %0d data %064h", egress_first,
                              egress_last, egress_data));
@@ -688,8 +743,30 @@ module fantail_kva_tb;
     if (egress_first !== want_first || egress_last !== want[256] || egress_data !== want[255:0]) begin
       wrong_beats = wrong_beats + 1;
       message_wrong[message] = message_wrong[message] + 1;
-      report_error($sformatf("message %0d beat %0d: expected first %0d %01h%064h, got first %0d %01h%064h", message,
-                             out_beat, want_first, want[256], want[255:0], egress_first, egress_last, egress_data));
+
+      // name the first wrong output word of the beat
+      head = out_beat / HEAD_BEATS;
+      channel = -1;
+      words = 0;
+      for (int element = 0; element < 16; element++) begin
+        if (egress_data[16*element +: 16] !== want[16*element +: 16]) begin
+          words = words + 1;
+          if (channel < 0) begin
+            channel = 16 * (out_beat % HEAD_BEATS) + element;
+            located = $sformatf("message %0d head %0d channel %0d: expected 0x%04h, got 0x%04h", message, head,
+                                channel, want[16*element +: 16], egress_data[16*element +: 16]);
+          end
+        end
+      end
+      if (channel < 0) begin
+        located = $sformatf("message %0d beat %0d: egress_first or egress_last wrong", message, out_beat);
+      end
+      if (first_wrong_word.len() == 0) begin
+        first_wrong_word = located;
+      end
+      report_error($sformatf("%s (%0d wrong words in beat %0d, head %0d); expected first %0d %01h%064h, got first %0d %01h%064h",
+                             located, words, out_beat, head, want_first, want[256], want[255:0], egress_first,
+                             egress_last, egress_data));
     end
     out_beat = out_beat + 1;
     if (out_beat == MESSAGE_BEATS) begin
@@ -842,6 +919,7 @@ module fantail_kva_tb;
         end
         take_beat(send_index);
         send_index = send_index + 1;
+        offer_wait = (send_index < stream_length) ? stream_delay[send_index] : 0;
         ingress_accepted_last = 1'b1;
         last_progress_cycle = cycle;
       end else if (ingress_valid && send_index < stream_length) begin
@@ -1230,6 +1308,23 @@ module fantail_kva_tb;
     end
   endtask
 
+  // List the messages that came out wrong, with the first wrong word, whatever the count of errors shown.
+  task automatic report_wrong_messages();
+    string list;
+    int count;
+    list = "";
+    count = 0;
+    for (int message = 0; message < message_total; message++) begin
+      if (message_wrong[message] > 0) begin
+        list = {list, (count > 0) ? ", " : "", $sformatf("%0d", message)};
+        count = count + 1;
+      end
+    end
+    $display("%s: %0d of %0d messages wrong (%0d beats): %s", test_name, count, message_total, wrong_beats, list);
+    $display("%s: first wrong word: %s", test_name, first_wrong_word);
+    report_error($sformatf("%0d output beats were wrong in %0d messages", wrong_beats, count));
+  endtask
+
   // Tests
 
   function automatic int count_flagged(input logic [31:0] flag);
@@ -1292,6 +1387,55 @@ module fantail_kva_tb;
   task automatic test_workload();
     test_stream();
     report_figures();
+  endtask
+
+  // Send a stream with held-back beats. Every header offered at once after a page must be taken at
+  // the next edge, since the case relies on the switch that follows a late last beat, and the
+  // held-back page beats of each position must be taken in every phase of the frame grid.
+  task automatic test_late_beats();
+    int header;
+    int switches;
+    int position;
+    int held [0:PAGE_BEATS-1];
+    bit [FRAME_CYCLES-1:0] phases [0:PAGE_BEATS-1];
+    test_stream();
+
+    // switches right behind the last page beat
+    switches = 0;
+    for (int message = 1; message < message_total; message++) begin
+      header = message_header[message];
+      if (stream_delay[header] == 0 && beat_kind[header - 1] == KIND_PAGE) begin
+        switches = switches + 1;
+        if (accept_cycle[header] != accept_cycle[header - 1] + 1) begin
+          report_error($sformatf("header of message %0d taken %0d cycles after the last page beat of message %0d, not at the next edge",
+                                 message, accept_cycle[header] - accept_cycle[header - 1], message - 1));
+        end
+      end
+    end
+    $display("%s: %0d headers offered at once after a page beat, each taken at the next edge unless reported",
+             test_name, switches);
+
+    // phases of the held-back page beats
+    for (int index = 0; index < PAGE_BEATS; index++) begin
+      held[index] = 0;
+      phases[index] = '0;
+    end
+    for (int index = 0; index < stream_length; index++) begin
+      if (stream_delay[index] > 0 && beat_kind[index] == KIND_PAGE && accept_cycle[index] >= 0) begin
+        position = (index - message_first_page[beat_message[index]]) % PAGE_BEATS;
+        held[position] = held[position] + 1;
+        phases[position][accept_cycle[index] % FRAME_CYCLES] = 1'b1;
+      end
+    end
+    for (int index = 0; index < PAGE_BEATS; index++) begin
+      if (held[index] > 0) begin
+        $display("%s: page beat %0d held back %0d times, taken in %0d of %0d frame phases (%b)", test_name, index,
+                 held[index], $countones(phases[index]), FRAME_CYCLES, phases[index]);
+        if (phases[index] != '1) begin
+          report_error($sformatf("held-back page beat %0d missed frame phases (%b)", index, phases[index]));
+        end
+      end
+    end
   endtask
 
   // Reset the core in mid-page and mid-egress, then again with a header offered at once.
@@ -2010,6 +2154,7 @@ module fantail_kva_tb;
     ingress_enable = 1'b0;
     ingress_gap_percent = 0;
     send_index = 0;
+    offer_wait = 0;
     ingress_accepted_last = 1'b0;
     parse_state = EXPECT_HEADER;
     query_left = 0;
@@ -2027,6 +2172,7 @@ module fantail_kva_tb;
     messages_done = 0;
     message_done_cycle = -1000;
     wrong_beats = 0;
+    first_wrong_word = "";
     egress_was_stalled = 1'b0;
     egress_held_data = '0;
     egress_held_first = 1'b0;
@@ -2114,8 +2260,9 @@ module fantail_kva_tb;
     load_case();
     build_stream();
     parse_stream();
+    offer_wait = stream_delay[0];
     expected_error = file_error;
-    cycle_limit = 8 * stream_length + 30000;
+    cycle_limit = 8 * stream_length + file_delay_total + 30000;
     $display("%s: case %s, %0d beats, %0d messages, %0d dropped beats, seed %0d, period %0.3f ns", test_name,
              case_name, stream_length, message_total, static_drops, seed, period_ns);
     if (message_total * MESSAGE_BEATS != expect_length) begin
@@ -2161,11 +2308,12 @@ module fantail_kva_tb;
       "saturation": test_saturation();
       "registers": test_registers();
       "random": test_random();
+      "late_beats": test_late_beats();
       "special+edges", "long": test_stream();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     if (wrong_beats > 0) begin
-      report_error($sformatf("%0d output beats were wrong", wrong_beats));
+      report_wrong_messages();
     end
     $display("%s: %0d output changes within %0.0f ps of a rising edge of their clock, %0d later", test_name,
              aligned_changes, EDGE_WINDOW_NS * 1000.0, late_changes);

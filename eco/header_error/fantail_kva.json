@@ -26,6 +26,7 @@
                          "+case=saturation +case_root=build/header_error/src/tests/cases/",
                          "+case=special+edges +case_root=build/header_error/src/tests/cases/",
                          "+case=long +case_root=build/header_error/src/tests/cases/",
+                         "+case=late_beats +case_root=build/header_error/src/tests/cases/",
                          "+case=reset +test=registers +case_root=build/header_error/src/tests/cases/",
                          "+case=random +test=random +seed=1 +case_root=build/header_error/src/tests/cases/",
                          "+case=random +test=random +seed=2 +case_root=build/header_error/src/tests/cases/"]},
