@@ -10,7 +10,10 @@ module kva_sequencer (
   input  logic         header_slot,
   output logic         header_allowed,
 
-  // buffer writes
+  // buffer writes, requested by the ingress and completed by the buffers
+  input  logic         key_token_request,
+  input  logic         value_token_request,
+  input  logic [1:0]   scale_word_request,
   input  logic         key_token_written,
   input  logic         value_token_written,
   input  logic         scale_word_written,
@@ -90,6 +93,7 @@ module kva_sequencer (
   logic        key_slot;
   logic [15:0] key_issued;
   logic [15:0] keys_written;
+  logic [2:0]  keys_owed;
 
   // value side, one sequence behind the key side while value_lag is set
   logic        value_active;
@@ -100,6 +104,8 @@ module kva_sequencer (
   logic [15:0] value_issued;
   logic [15:0] values_written;
   logic [15:0] scales_written;
+  logic [2:0]  values_owed;
+  logic [2:0]  scales_owed;
 
   // probability queue
   logic [83:0] prob_entry [2];
@@ -122,7 +128,13 @@ module kva_sequencer (
   logic value_go;
   logic value_data_ready;
 
-  assign value_data_ready = value_lag || ((value_issued < values_written) && (value_issued < scales_written));
+  // While the value side lags, its sequence's waves wait for the writes that were still to come at
+  // the next header.
+  logic previous_written;
+
+  assign previous_written = (values_owed == 3'd0) && (scales_owed == 3'd0);
+  assign value_data_ready = value_lag ? previous_written
+                                      : ((value_issued < values_written) && (value_issued < scales_written));
   assign key_go = frame_end && key_active && !value_lag && (key_issued < keys_written);
   assign value_go = frame_end && value_active && !value_done && (prob_fill != 2'd0) && value_data_ready;
   assign prob_pop = value_go;
@@ -412,6 +424,53 @@ module kva_sequencer (
     end
   end
 
+  // Count the writes that the ingress has requested and the buffers have not yet completed. The
+  // request of a beat comes two cycles before the header that follows it, and a write completes
+  // some cycles after its request, so the writes still to come at a header belong to the sequence
+  // before it.
+  logic [2:0] keys_pending;
+  logic [2:0] values_pending;
+  logic [2:0] scales_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keys_pending <= 3'd0;
+      values_pending <= 3'd0;
+      scales_pending <= 3'd0;
+    end else begin
+      keys_pending <= keys_pending + {2'd0, key_token_request} - {2'd0, key_token_written};
+      values_pending <= values_pending + {2'd0, value_token_request} - {2'd0, value_token_written};
+      scales_pending <= scales_pending + {2'd0, scale_word_request[0]} + {2'd0, scale_word_request[1]}
+                        - {2'd0, scale_word_written};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      write_count_underflow: assert (!((key_token_written && (keys_pending == 3'd0))
+                                       || (value_token_written && (values_pending == 3'd0))
+                                       || (scale_word_written && (scales_pending == 3'd0))));
+    end
+  end
+
+  // At a header, the writes still to come are owed to the sequence before it. The sequence's own
+  // count takes only the writes that follow them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keys_owed <= 3'd0;
+      values_owed <= 3'd0;
+      scales_owed <= 3'd0;
+    end else if (header_valid) begin
+      keys_owed <= keys_pending - {2'd0, key_token_written};
+      values_owed <= values_pending - {2'd0, value_token_written};
+      scales_owed <= scales_pending - {2'd0, scale_word_written};
+    end else begin
+      keys_owed <= keys_owed - {2'd0, key_token_written && (keys_owed != 3'd0)};
+      values_owed <= values_owed - {2'd0, value_token_written && (values_owed != 3'd0)};
+      scales_owed <= scales_owed - {2'd0, scale_word_written && (scales_owed != 3'd0)};
+    end
+  end
+
   // count written tokens of the sequence at the ingress
   always_ff @(posedge clk) begin
     if (!rst_n || header_valid) begin
@@ -419,9 +478,9 @@ module kva_sequencer (
       values_written <= 16'd0;
       scales_written <= 16'd0;
     end else begin
-      keys_written <= keys_written + {15'd0, key_token_written};
-      values_written <= values_written + {15'd0, value_token_written};
-      scales_written <= scales_written + {15'd0, scale_word_written};
+      keys_written <= keys_written + {15'd0, key_token_written && (keys_owed == 3'd0)};
+      values_written <= values_written + {15'd0, value_token_written && (values_owed == 3'd0)};
+      scales_written <= scales_written + {15'd0, scale_word_written && (scales_owed == 3'd0)};
     end
   end
 
