@@ -20,3 +20,10 @@ proc route_detail {bottom top report seconds} {
 proc trim_clock_tree {max_slew max_skew rules} {
   repair_clock_tree -max_slew $max_slew -max_skew $max_skew -no_timing -extract_args [list -ext_model_file $rules]
 }
+
+# Repair hold with the delay cells at the ends that miss the margin alone, padding no end that meets it
+proc repair_hold_missed {margin} {
+  unset_dont_use $::delay_cells
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  set_dont_use $::delay_cells
+}
