@@ -645,7 +645,31 @@ if {$setup < $setup_floor || $hold < $hold_aim} {
     repair_setup $setup_floor
   }
   unset_case_analysis [get_ports scan_en]
-  repair_hold $hold_aim
+
+  # Leave out the ends that the ECO does not reach, whose paths are the release's own and are
+  # signed off with it, so that the repair buffers only the new and changed registers' paths.
+  set eco_registers [concat $eco_changed_registers [lmap entry $eco_added_registers { lindex $entry 0 }]]
+  set left_out {}
+  foreach end [find_timing_paths -path_delay min -slack_max $hold_aim -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    set ours 0
+    foreach cell [get_fanin -to $pin -levels 2 -only_cells -flat] {
+      set name [get_full_name $cell]
+      if {[string match ${prefix}* $name] || [lsearch -exact $eco_registers $name] >= 0} {
+        set ours 1
+        break
+      }
+    }
+    if {!$ours} {
+      set_false_path -hold -to $pin
+      lappend left_out $pin
+    }
+  }
+  progress "eco: [llength $left_out] ends of the release's own paths under the hold aim left out of the repair"
+  repair_hold_missed $hold_aim
+  foreach pin $left_out {
+    unset_path_exceptions -hold -to $pin
+  }
   read_sdc constraints/$design.sdc
   set repair_cells 0
   foreach inst [changed_since $before] {
