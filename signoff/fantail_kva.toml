@@ -113,12 +113,14 @@ what = "unread_input"
 names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "no register field lies in bits 16 to 31, so the AXI write data's upper half is read by nothing"
 
-# Synthesis joins registers that hold equal values from reset on, here the normalizer's valid
-# pipeline and the sequencer's last value-wave valid, which the rtl check cannot pair by name.
-# make equiv-fantail_kva proves the synthesized top equal to the RTL with its registers free.
+# Synthesis joins registers that hold equal values from reset on in the normalizer's valid pipeline
+# and the sequencer's last value-wave valid, which the rtl check cannot pair by name. Only those are
+# listed, with * in place of an index's brackets, which a name would read as a pattern.
+# make signoff also proves the synthesized top equal to the RTL with its registers free
+# (make equiv-fantail_kva).
 [[retimed]]
-registers = ["u_normalize.*", "u_sequencer.wave_value_valid*"]
-reason = "synthesis joins equal registers of the normalizer's valid pipeline and the sequencer's value waves; the synthesized top is proved equal to the RTL with registers free (make equiv-fantail_kva)"
+registers = ["u_normalize.operand_valid", "u_normalize.divide_valid*", "u_normalize.word_valid", "u_sequencer.wave_value_valid*5*"]
+reason = "synthesis joins the normalizer's valid registers and the sequencer's last value-wave valid, which hold equal values from reset on; what they feed rests on the rtl check's random runs"
 
 [[crossing]]
 scheme = "reset"

@@ -96,12 +96,12 @@ what = "unread_input"
 names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "no register field lies in bits 16 to 31, so the AXI write data's upper half is read by nothing"
 
-# Synthesis joins registers that hold equal values from reset on, here the normalizer's valid
-# pipeline and the sequencer's last value-wave valid, which the rtl check cannot pair by name.
-# make equiv-fantail_kva proves the synthesized top equal to the RTL with its registers free.
+# Synthesis joins registers that hold equal values from reset on in the normalizer's valid pipeline
+# and the sequencer's last value-wave valid, which the rtl check cannot pair by name. Only those are
+# listed, with * in place of an index's brackets, which a name would read as a pattern.
 [[retimed]]
-registers = ["u_normalize.*", "u_sequencer.wave_value_valid*"]
-reason = "synthesis joins equal registers of the normalizer's valid pipeline and the sequencer's value waves; the synthesized top is proved equal to the RTL with registers free (make equiv-fantail_kva)"
+registers = ["u_normalize.operand_valid", "u_normalize.divide_valid*", "u_normalize.word_valid", "u_sequencer.wave_value_valid*5*"]
+reason = "synthesis joins the normalizer's valid registers and the sequencer's last value-wave valid, which hold equal values from reset on; what they feed rests on the rtl check's random runs"
 
 [[crossing]]
 scheme = "reset"
@@ -130,36 +130,51 @@ reason = "the top's own flops are swapped for scan flops after the floorplan and
 start = "build/fantail_kva/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "u_regs.bad_length*", "u_regs.length_held*", "u_regs.error_flags*3*", "hold117224", "hold117671",
-  "hold47164", "hold47224", "hold78821", "load_slew116752", "u_regs._0684_", "u_regs._0685_",
-  "u_regs._0689_", "u_regs._0695_", "u_regs._0696_", "u_regs._0697_", "u_regs._0698_",
-  "u_regs._0699_", "u_regs._0700_", "u_regs._0701_", "u_regs._0752_", "u_regs._0753_",
-  "u_regs._0755_", "u_regs._0756_", "u_regs._0758_", "u_regs._0759_", "u_regs._0760_",
-  "u_regs._0761_", "u_regs._0762_", "u_regs._0763_", "u_regs._0764_", "u_regs._0765_",
-  "u_regs._0766_", "u_regs._0767_", "u_regs._0935_", "u_regs._0936_", "u_regs._0937_",
-  "u_regs._0938_", "u_regs._0939_", "u_regs._0940_", "u_regs._0943_", "u_regs._0944_",
-  "u_regs._0972_", "u_regs._0973_", "u_regs._0983_", "u_regs._0984_", "u_regs._0985_",
-  "u_regs._0986_", "u_regs._0987_", "u_regs._0988_", "u_regs._0989_", "u_regs._0990_",
-  "u_regs._0991_", "u_regs._0992_", "u_regs._0993_", "u_regs._0994_", "u_regs._0995_",
-  "u_regs._0996_", "u_regs._0997_", "u_regs._0998_", "u_regs._0999_", "u_regs._1000_",
-  "u_regs._1001_", "u_regs._1002_", "u_regs._1025_", "u_regs._1026_"
+  "u_regs.bad_length*", "u_regs.length_held*", "u_regs.error_flags*3*", "hold48015", "hold54899",
+  "hold55067", "u_regs._0671_", "u_regs._0675_", "u_regs._0683_", "u_regs._0685_", "u_regs._0686_",
+  "u_regs._0687_", "u_regs._0688_", "u_regs._0704_", "u_regs._0742_", "u_regs._0780_",
+  "u_regs._0789_", "u_regs._0791_", "u_regs._0792_", "u_regs._0793_", "u_regs._0794_",
+  "u_regs._0795_", "u_regs._0796_", "u_regs._0798_", "u_regs._0799_", "u_regs._0800_",
+  "u_regs._0846_", "u_regs._0847_", "u_regs._0848_", "u_regs._0849_", "u_regs._0850_",
+  "u_regs._0853_", "u_regs._0854_", "u_regs._0855_", "u_regs._0856_", "u_regs._0857_",
+  "u_regs._0858_", "u_regs._0859_", "u_regs._0860_", "u_regs._0861_", "u_regs._0862_",
+  "u_regs._0863_", "u_regs._0865_", "u_regs._0916_", "u_regs._0917_", "u_regs._0918_",
+  "u_regs._0919_", "u_regs._0920_", "u_regs._0921_", "u_regs._0922_", "u_regs._0923_",
+  "u_regs._0924_", "u_regs._0925_", "u_regs._0996_", "u_regs._1002_", "u_regs._1003_"
 ]
 reason = "the ECO adds the registers of ERROR.OVER_LIMIT and BAD_LENGTH and the held length, hung on the clock nets of their nearest flops, and removes the gates of the changed registers' old cones that nothing reads any more, which it lists in build/header_error/header_error_changes.txt"
 
+# Area, power and setup bounds of release 1.3, which hold on the ECO's top as on the release's
+[[goal]]
+figure = "cell_area_um2"
+max = 18000
+
+[[goal]]
+figure = "power_mw"
+max = 268
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.015
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.015
+
 # Bounds on the size of the ECO, derived from the synthesized difference before the ECO is run,
-# by the rule of the record of run R21, on the base of release 1.3 (run R24): 166 new gates and 33
-# new registers, with a hold buffer allowed on each of the 51 register inputs that change; the 65
+# by the rule of the record of run R21, on the base of commit e2dd2d2 (run R28): 161 new gates and
+# 33 new registers, with a hold buffer allowed on each of the 51 register inputs that change; the 56
 # old gates that only the changed registers read, each with a buffer that the release's repair may
-# have put on it; no cell of the release moved; and the 563 nets on the pins of the new and old
+# have put on it; no cell of the release moved; and the 544 nets on the pins of the new and old
 # cones and the new flops' clock and scan enable, times 2.5 for the neighbours whose wires the
 # router takes up and lays again
 [[goal]]
 figure = "cells_added"
-max = 250
+max = 245
 
 [[goal]]
 figure = "cells_removed"
-max = 130
+max = 112
 
 [[goal]]
 figure = "cells_moved"
@@ -167,4 +182,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1407
+max = 1360
