@@ -21,8 +21,7 @@
                          "+case=refill +test=key_scale_refill",
                          "+case=bad_header",
                          "+case=saturation",
-                         "+case=special+edges",
-                         "+case=long",
+                         "+case=special+edges+long +test=long",
                          "+case=late_beats",
                          "+case=reset +test=registers",
                          "+case=random +test=random +seed=1",

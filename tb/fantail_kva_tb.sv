@@ -40,7 +40,7 @@ module fantail_kva_tb;
   localparam real RESET_OFFSET_NS = 0.1;
 
   // bench limits
-  localparam int MAX_BEATS = 40960;
+  localparam int MAX_BEATS = 65536;
   localparam int MAX_OUTPUT_BEATS = 8192;
   localparam int MAX_SEQUENCES = 256;
   localparam int MAX_ERRORS_SHOWN = 20;

@@ -24,8 +24,7 @@
                          "+case=refill +test=key_scale_refill +case_root=build/header_error/src/tests/cases/",
                          "+case=bad_header+bad_length +test=bad_length +case_root=build/header_error/src/tests/cases/",
                          "+case=saturation +case_root=build/header_error/src/tests/cases/",
-                         "+case=special+edges +case_root=build/header_error/src/tests/cases/",
-                         "+case=long +case_root=build/header_error/src/tests/cases/",
+                         "+case=special+edges+long +test=long +case_root=build/header_error/src/tests/cases/",
                          "+case=late_beats +case_root=build/header_error/src/tests/cases/",
                          "+case=reset +test=registers +case_root=build/header_error/src/tests/cases/",
                          "+case=random +test=random +seed=1 +case_root=build/header_error/src/tests/cases/",
