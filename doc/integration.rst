@@ -2,7 +2,7 @@
 Fantail-KVA integration
 =======================
 
-Fantail-KVA is a hard block of 972.2 x 163.1 um in ASAP7 that you place in the
+Fantail-KVA is a hard block of 972.4 x 163.1 um in ASAP7 that you place in the
 chip as one macro. It runs its core on ``clk`` at 937 ps and its register block
 on ``axi_clk`` at twice that period. Inside, sixteen copies of the hardened
 tile ``kva_tile`` stand in two rows between a west region with the five SRAMs
@@ -11,15 +11,17 @@ the block connects to the chip and what it expects of its surroundings. The
 ports, registers and cycle behaviour are given in the interface specification,
 and the internal design in the specification.
 
-The top's final run is R25, built from a clean checkout of commit a5f6579
-(release 1.3) together with the tile that it instantiates. Its floorplan, grid
-and pins are those of R18, whose scripts did not change since, so the outline,
-pin offsets, scan chain lengths and grid figures read from R18's layout hold
-for R25; the clock, timing, IR drop and power figures come from R25. Run R27,
-one ``make signoff`` from a clean checkout of commit 18e6465, the release
-commit, built the tile and the top again from unchanged inputs with the same
-figures, and applied and signed off the header error ECO. The sign-off verdict
-of both levels and of the ECO is given in the README.
+The top's final run is R29, one ``make signoff`` from a clean checkout of
+commit 51808ec, which built the tile and the top, applied the header error ECO
+and ran the sign-off of all three. The top's RTL changed in commit e2dd2d2, so
+the top was built again from synthesis with its floorplan, grid and pin scripts
+unchanged. The floorplan sizes the west and east regions from the synthesized
+logic, and the pins and scan chains follow the placement, so the outline, pin
+offsets, channel widths and chain lengths are R29's, like the clock, timing,
+IR drop and power figures of the top. The grid figures were read from R18's
+layout and hold for R29. The tile did not change. Its final layout is the same
+file as in R25 and R27, and its figures are R25's. The sign-off verdict of both
+levels and of the ECO is given in the README.
 
 
 Outline and orientation
@@ -28,7 +30,7 @@ Outline and orientation
 .. figure:: images/fantail_kva_routed.png
    :width: 100%
 
-   The routed block in R0, run R27. The SRAMs stand in the west region, the
+   The routed block in R0, run R29. The SRAMs stand in the west region, the
    two tile rows lie north and south of the spine channel, and the east region
    holds the output side.
 
@@ -39,7 +41,7 @@ Outline and orientation
    * - Item
      - Value
    * - Outline
-     - 972.216 x 163.080 um, 158,549 um2 (R18). Sign-off holds the die to at
+     - 972.432 x 163.080 um, 158,584 um2 (R29). Sign-off holds the die to at
        most 159,000 um2.
    * - Origin
      - Lower-left corner in R0. Every offset in these notes counts from it.
@@ -62,8 +64,8 @@ The block places its own tiles, and these rules hold for any change of its
 floorplan. Row 0 (tiles 0 to 7) lies at the south in R0 and row 1 (tiles 8 to
 15) at the north in MX, so both spine edges face the spine channel and the
 chain pins stay west and east. The channel between neighbouring tiles of a row
-is at most 12 um wide and holds no cells. In R18 it is 5.394 um wide, and
-5.442 um between tiles 5 and 6 and between tiles 13 and 14. It carries the 35
+is at most 12 um wide and holds no cells. In R29 it is 5.394 um wide, and
+5.442 um between tiles 2 and 3 and between tiles 10 and 11. It carries the 35
 chain wires straight across on M4. The tiles route on M2 to M5 and block
 M1 to M5, so top signals cross the tiles on M6 and M7 only. The tile's power
 pins are its M5 straps, which the top reaches from its M8 straps through via
@@ -101,14 +103,16 @@ first, and the builder of the register tree then takes its root as one of its
 sinks and balances it against the top's registers, counting the tiles'
 insertion delay from their timing models. The clock tree stage may put a chain
 of two buffers beside each branch of the register tree to clock the top's
-registers later, to meet the tiles'. With the trees of LVT buffers of release
-1.3 the tiles come before the top's registers, and it puts none. Each SRAM is
-clocked by a buffer of its own. After routing, the ECO stage pads any branch of
-the tiles' tree whose tiles are clocked more than 10 ps before the latest, with
-the buffer that brings it closest, so that neighbouring tiles stay close. The
-``axi_clk`` tree serves only the register block, behind a chain of 14 BUFx4f
-buffers at its root that clocks its registers at the mean latency of the ``clk``
-registers.
+registers later, to meet the tiles'. In R29 the tiles' registers come 0.6 ps
+after the top's on the estimated wires, every chain would leave them more than
+30 ps early, and it puts none. Each SRAM is clocked by a buffer of its own.
+After routing, the ECO stage pads any branch of the tiles' tree whose tiles are
+clocked more than 10 ps before the latest at SS, with the buffer that brings it
+closest, so that neighbouring tiles stay close. In R29 it pads the branch of
+tiles 4, 5, 12 and 13, which came 33.9 ps early, with a ``BUFx2_ASAP7_75t_R``.
+The ``axi_clk`` tree serves only the register block, behind a chain of 12
+BUFx4f buffers at its root that clocks its registers at the mean latency of the
+``clk`` registers.
 
 The insertion delay is the latency from a clock pin to the clock pins of the
 block's registers, tiles included and SRAMs left out. Balance the chip's tree
@@ -118,7 +122,7 @@ across the hierarchy to 100 ps, and the step between neighbouring tiles' clock
 pins to 15 ps. The tiles' clock pins are measured at the first buffer inside
 each tile.
 
-.. list-table:: Clock latency in R25
+.. list-table:: Clock latency in R29
    :header-rows: 1
    :widths: 40 30 30
 
@@ -126,31 +130,35 @@ each tile.
      - SS
      - FF
    * - ``clk``, every register
-     - 526.4 to 566.4 ps
-     - 315.7 to 365.4 ps
+     - 492.5 to 520.9 ps
+     - 287.5 to 335.6 ps
    * - ``clk``, the top's own registers
-     - 535.9 to 566.4 ps, mean 547.8 ps
-     - 323.2 to 365.4 ps, mean 345.1 ps
+     - 492.5 to 520.9 ps, mean 502.8 ps
+     - 302.7 to 335.6 ps, mean 315.7 ps
    * - ``clk``, the tiles' registers
-     - 526.4 to 549.6 ps
-     - 315.7 to 341.8 ps
+     - 496.0 to 515.6 ps
+     - 287.5 to 321.5 ps
    * - ``clk``, the tiles' clock pins
-     - 306.8 to 317.2 ps
-     - 187.9 to 200.8 ps
+     - 277.7 to 283.9 ps
+     - 161.0 to 181.0 ps
    * - ``clk`` spread
-     - 40.0 ps
-     - 49.8 ps
+     - 28.5 ps
+     - 48.1 ps
    * - Largest step between neighbouring tiles' clock pins
-     - 7.3 ps (tiles 3 and 4, 11 and 12)
-     - 6.2 ps (tiles 3 and 4, 11 and 12)
+     - 5.2 ps (tiles 13 and 14)
+     - 18.9 ps (tiles 5 and 6, 13 and 14)
    * - ``axi_clk``, every register
-     - 542.8 to 544.4 ps, mean 543.6 ps
-     - 332.9 to 334.9 ps, mean 333.9 ps
+     - 496.3 to 498.3 ps, mean 497.5 ps
+     - 306.6 to 308.8 ps, mean 308.0 ps
 
-Both corners are within the limits. The ``axi_clk`` registers are clocked 4.1 ps
-(SS) and 11.1 ps (FF) ahead of the mean of the top's own ``clk`` registers. The
-figures are the skew check's, the mean of the early and late arrival, on the
-layout of R25 (SS in the run, FF by the same script on its build).
+At SS every figure is within its limit. At FF the step between tiles 5 and 6
+and between tiles 13 and 14 is 3.9 ps over the 15 ps limit, since the pad on
+the branch of tiles 4, 5, 12 and 13 is chosen at SS. The flat timing check
+still finds at least +99.2 ps of hold between neighbouring tiles at FF. The
+``axi_clk`` registers are clocked 5.3 ps (SS) and 7.7 ps (FF) ahead of the mean
+of the top's own ``clk`` registers. The figures are the skew check's, the mean
+of the early and late arrival, on the layout of R29 (SS in the run, FF by the
+same script on a build with the same final layout).
 
 
 Ports
@@ -166,9 +174,9 @@ their edge, and the LEF abstract gives the place of every pin. The pins are
 placed at the placement stage by the cells that they serve, at least 0.24 um
 (five tracks) apart, and the top's own scan ports (bits 48 to 63) are placed
 beside the first and last flops of their chains, so the offsets move with the
-layout. Those scan ports can stand closer to their neighbours. In R18
-``scan_out[58]`` is 0.048 um from ``scan_out[18]`` and 0.192 um from
-``scan_out[42]``. The offsets below are read from R18's final layout.
+layout. Those scan ports can stand closer to their neighbours. In R29
+``scan_out[51]`` is 0.144 um from ``scan_in[52]``. The offsets below are read
+from R29's final layout.
 
 .. list-table::
    :header-rows: 1
@@ -184,38 +192,38 @@ layout. Those scan ports can stand closer to their neighbours. In R18
        ``ingress_ready`` (131)
      - west
      - M4
-     - 59.052 to 152.892
+     - 60.972 to 153.612
    * - Egress
      - ``egress_valid``, ``egress_ready``, ``egress_first``,
        ``egress_last``, ``egress_data[255:0]`` (260)
      - east
      - M4
-     - 4.092 to 130.092
+     - 2.172 to 113.772
    * - AXI4-Lite
      - ``s_axi_*`` (106)
      - north
      - M5
-     - 2.172 to 144.252, above the west region
+     - 2.172 to 144.492, above the west region
    * - Clocks
      - ``axi_clk``, ``clk``
      - north
      - M5
-     - 476.172, 476.652
+     - 476.412, 476.892
    * - Resets
      - ``axi_rst_n``, ``rst_n``
      - north
      - M5
-     - 476.412, 496.092
+     - 476.652, 496.092
    * - Scan control
      - ``scan_mode``, ``scan_en``
      - south
      - M5
-     - 336.252, 367.692
+     - 336.492, 367.452
    * - Scan chains
      - ``scan_in[63:0]``, ``scan_out[63:0]``
      - south
      - M5
-     - ``scan_in`` 4.044 to 959.772, ``scan_out`` 16.668 to 969.372
+     - ``scan_in`` 4.764 to 959.676, ``scan_out`` 17.340 to 969.420
    * - Power
      - ``VSS`` and ``VDD``, 39 straps each, 3.2 um wide, running north to
        south from y = 2.151 to 160.929
@@ -273,13 +281,12 @@ input from a ``BUFx2_ASAP7_75t_R`` and load the stream and scan outputs with 5
 fF and the AXI outputs with 10 fF. Drive the block's inputs no more weakly and
 load its outputs no more heavily than that.
 
-The tiles' registers are clocked 15.5 ps earlier than the top's own at SS on
-average (R25, the ECO's figure), since the trees of LVT buffers reach the tiles
-faster and the clock tree stage adds no delay to the top's register tree
-(specification, section Clock tree). The flat timing check judges the port
-paths too, with the tiles' netlists in place of their models, so its mean is
-taken over every register of the block. On that reference R25 gives these worst
-port paths in ``func``:
+The tiles' registers are clocked 1.0 ps earlier than the top's own at SS on
+average (R29, the ECO stage's figure), and the clock tree stage adds no delay
+to the top's register tree (specification, section Clock tree). The flat timing
+check judges the port paths too, with the tiles' netlists in place of their
+models, so its mean is taken over every register of the block. On that
+reference R29 gives these worst port paths in ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -289,11 +296,11 @@ port paths in ``func``:
      - Worst input path, slack
      - Worst output path, slack
    * - SS setup
-     - +24.9 ps, ``ingress_valid`` to the ingress's token index register
-     - +73.8 ps, from the east reset register to ``egress_valid``
+     - +63.3 ps, ``egress_ready`` to the egress's queue fill register
+     - +88.2 ps, from the east reset register to ``egress_valid``
    * - FF hold
-     - +11.8 ps, ``ingress_data[116]`` to the ingress's beat register
-     - +33.4 ps, from a dequantizer bank register to ``scan_out[53]``
+     - +8.6 ps, ``egress_ready`` to the egress's ``egress_last`` register
+     - +27.9 ps, from a sequencer probability register to ``scan_out[55]``
 
 In ``shift`` the worst paths at FF hold are the same, at the same slack. The
 flat timing check holds the port paths to 10 ps of setup at SS. Sign-off times
@@ -350,7 +357,7 @@ allocation is given in the specification, section Scan.
    * - ``scan_in`` and ``scan_out`` bits
      - Clock
      - Chains
-     - Flops per chain (R18)
+     - Flops per chain (R29)
    * - 3k to 3k + 2 (k = 0 to 15)
      - ``clk``
      - 48, three in tile k
@@ -358,14 +365,14 @@ allocation is given in the specification, section Scan.
    * - 48 to 62
      - ``clk``
      - 15, the top's own logic
-     - 1,900 to 1,910
+     - 1,904 to 1,911
    * - 63
      - ``axi_clk``
      - 1, the register block
      - 124
 
 At the shift clock of 10 ns (100 MHz) on both clocks, the longest chain loads
-in 1,910 cycles, 19.1 us (R18).
+in 1,911 cycles, 19.11 us (R29).
 
 .. list-table::
    :header-rows: 1
@@ -447,13 +454,13 @@ at the top, because the drops of the two levels add.
      - 0.24% (sign-off run R25)
    * - ``fantail_kva``
      - 2.0%
-     - ``VDD`` 1.58%, ``VSS`` 1.33% (sign-off run R25)
+     - ``VDD`` 1.20%, ``VSS`` 1.14% (sign-off run R29)
 
 The top's figures are an estimate, since each SRAM is taken at 6 mW and the
-tiles at the power of their own run. The worst drop of R25 lies at a leaf
-buffer of the ``clk`` tree in the west region, 0.38 points above release 1.2's,
-since the tree's LVT buffers draw more current. The SRAMs' 6 mW stays an estimate until
-the design has a power analysis that covers them.
+tiles at the power of their own run. The worst drop of R29 lies at the SRAMs
+of the page buffer in the west region, and on ``VDD`` the leaf buffers of the
+``clk`` tree beside them are 0.05 points lower. The SRAMs' 6 mW stays an
+estimate until the design has a power analysis that covers them.
 
 Power at the workload
 ---------------------
@@ -475,9 +482,9 @@ Power at the workload
      - 6 mW, assumed
      - Specification estimate
    * - ``fantail_kva``, whole block
-     - 260.4 mW at TT, with each tile at its own run's 9.42 mW; the SRAMs'
+     - 259.3 mW at TT, with each tile at its own run's 9.42 mW; the SRAMs'
        share is an estimate, since their Liberty has a typical view only
-     - sign-off run R25
+     - sign-off run R29
 
 
 Keep-outs
@@ -499,8 +506,8 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views that you receive from the final layout of
-each level (2,239 s for release 1.3 from a clean checkout, with every check of
-the views passing) into ``build/handoff/fantail_kva/`` and ``build/handoff/kva_tile/``,
+each level (947 s from a clean checkout of commit c871c49, whose layouts are
+R29's, with every check of the views passing) into ``build/handoff/fantail_kva/`` and ``build/handoff/kva_tile/``,
 without building the layouts again. Every text view begins with a line that
 says it is generated and from what, and nothing there is committed. The tile's
 LEF and Liberty are the ones that the top was built with, which are also
@@ -557,8 +564,9 @@ handoff`` writes the ECO revision's views beside the release's, into
 ``build/handoff/fantail_kva_header_error/``, with the same names and the same
 kinds of file. Its LEF is the release's, line for line, and the hand-off
 fails if it is not, so a chip that was floorplanned with the release takes
-revision B without a change of outline, pins or keep-outs. Release 1.3 keeps the
-outline and pins of releases 1.1 and 1.2. Its netlists, SPEF
-and Liberty follow the changed register block, and the ECO's run record gives
-its timing against the release's.
+revision B without a change of outline, pins or keep-outs. The outline of R29
+is 0.108 um narrower than that of R25 and R27, and most of its pins stand
+elsewhere along their edges, so a chip floorplanned with an earlier run needs
+R29's LEF. The ECO's netlists, SPEF and Liberty follow the changed register
+block, and the ECO's run record gives its timing against the release's.
 

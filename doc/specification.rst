@@ -1103,8 +1103,8 @@ outline, so a change that would grow it fails sign-off.
      - 6,287.6 um2 (R13, R18)
      - at most 6,300 um2
    * - ``fantail_kva``
-     - 972.2 x 163.1 um
-     - 158,549 um2 (R18)
+     - 972.4 x 163.1 um
+     - 158,584 um2 (R29)
      - at most 159,000 um2
 
 Tile outline
@@ -1188,10 +1188,10 @@ leaf at two thirds.
      - 2.16 um
      - 8 rows and 40 sites on each side, for the pins.
 
-The core is 968.4 x 158.76 um, two tile heights and the spine channel high,
-and the die adds the margins to give the top outline of 972.2 x 163.1 um (R18;
-972.7 um wide in R13, before the tile's timing models changed the synthesized
-west and east regions slightly).
+The core is 968.1 x 158.76 um, two tile heights and the spine channel high,
+and the die adds the margins to give the top outline of 972.4 x 163.1 um (R29).
+The regions follow the synthesized logic, so the width moves by a fraction of a
+micron when the logic changes (972.2 um in R18, 972.5 um in R25).
 The first top floorplan was 1001.7 x 150.1 um (run R3). Since then the
 reductions of the logic have narrowed the regions, and the spine channel has
 grown to 88 rows for its buses (run R9).
@@ -1294,10 +1294,11 @@ on the estimated wires. The skew check holds the two means within 30 ps.
 Budgets
 =======
 
-Measured figures come from the runs listed in the run table, here the release
-run R25, built from a clean checkout of commit a5f6579. Run R27, from a clean
-checkout of the release commit 18e6465, built the same levels again from
-unchanged inputs with the same figures.
+Measured figures come from the runs listed in the run table, here run R29,
+built and signed off from a clean checkout of commit 51808ec. The top was built
+again from synthesis after the sequencer's change in commit e2dd2d2. The tile's
+layout is the same file as in R25 and R27, and its figures are the same in all
+three runs.
 
 .. list-table::
    :header-rows: 1
@@ -1310,69 +1311,69 @@ unchanged inputs with the same figures.
    * - Cells
      - Tile about 18,000 and top's own logic about 72,000 (section Sizes)
      - Synthesis count, sign-off size
-     - Tile 17,572, top 70,616 (R25)
+     - Tile 17,572, top 70,588 (R29)
    * - Utilization
      - 52% starting, tile and top logic regions
      - Floorplan check script
-     - Tile 53.9% after placement; top regions 51.9% west, 20.3% spine
-       channel, 56.4% east (R25)
+     - Tile 53.9% after placement; top regions 52.0% west, 20.7% spine
+       channel, 56.3% east (R29)
    * - SLVT cells
      - At most 32% of cells at each level
      - Own script
-     - 0.0% at both levels (R25)
+     - 0.0% at both levels (R29)
    * - Clock skew
      - 100 ps across the hierarchy, 15 ps between neighbouring tiles' clock
        pins
      - Flat skew script
-     - 40.0 ps across the hierarchy, 7.3 ps between neighbouring tiles
-       (R25)
+     - 28.5 ps across the hierarchy, 5.2 ps between neighbouring tiles
+       at SS; 48.1 ps and 18.9 ps at FF, by the same script (R29)
    * - Static IR drop
      - 3% per rail in total, 1.0% in the tile and 2.0% at the top, with 6 mW
        per SRAM
      - Sign-off IR check at each level
-     - Tile 0.24%, top 1.58% on VDD and 1.33% on VSS (R25)
+     - Tile 0.24%, top 1.20% on VDD and 1.14% on VSS (R29)
    * - Tile chain latency
      - 5 cycles in every instance (``chain_latency_cycles``)
      - Tile testbench on RTL and netlists
-     - 5 on RTL and both netlists (R25)
+     - 5 on RTL and both netlists (R29)
    * - Throughput
      - ``token_cycles_x100`` at most 950, exactly 950 in the workload
      - Top testbench, workload run
-     - 950 on RTL (R25)
+     - 950 on RTL (R29)
    * - Switch stall
      - ``switch_cycles`` at most 287 (section Switch bound)
      - Top testbench, workload run
-     - 287 on RTL (R25)
+     - 287 on RTL (R29)
    * - Scan chains
      - At most 2,000 flops each, one clock domain each
      - Chain-length check, scan shift simulation
-     - Tile 3 x 1,489; top 14 x 1,910, 1,900 and 124 (R25)
+     - Tile 3 x 1,489; top 14 x 1,911, 1,904 and 124 (R29)
    * - Tile port budget
      - 60% of the period outside, hold padded for 15 ps of skew
      - Tile timing, flat hold timing at FF
-     - Across tile boundaries at least +39.5 ps hold at FF and +89.3 ps
-       setup at SS (R25)
+     - Across tile boundaries at least +34.0 ps hold at FF and +118.5 ps
+       setup at SS (R29)
    * - Hold-repair cells
      - At most 1,000 in each tile and 4,000 at the top
      - Hold-repair cell count
-     - Tile 975, top 3,589 (R25)
+     - Tile 975, top 2,888 (R29)
    * - ``axi_clk`` latency
      - Mean of its registers within 30 ps of ``clk``'s at SS
      - Flat skew script
-     - 4.1 ps early (R25)
+     - 5.3 ps early (R29)
    * - Latest register clock
      - At most 580 ps at SS over both levels
      - Flat skew script
-     - 566.4 ps (R25)
+     - 520.9 ps (R29)
    * - Top setup
      - At least +15 ps at SS in both modes, and +10 ps on the flat port paths
      - Sign-off goals, flat timing script
-     - +21.7 ps in ``func``; flat ports +24.9 ps (R25)
+     - +38.2 ps in ``func``; flat ports +63.3 ps (R29)
    * - Cell area
      - Tile at most 3,350 um2, top at most 18,000 um2
      - Sign-off goals
-     - Tile 3,307.7 um2, top 17,695.8 um2 (R25)
+     - Tile 3,307.7 um2, top 17,530.5 um2 (R29)
    * - Power at TT on the workload
      - Tile at most 10.0 mW, top at most 268 mW
      - Sign-off goals
-     - Tile 9.42 mW, top 260.4 mW (R25)
+     - Tile 9.42 mW, top 259.3 mW (R29)

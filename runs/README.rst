@@ -318,6 +318,28 @@ tree is shown for information only. Area is the placed standard-cell area.
      - 0 (router); 204 deck markers in 1 rule at each top, all in the SRAM abstract
      - 3,308, 17,696 and 17,717
      - :doc:`r27_release_signoff`
+   * - R28
+     - fantail_kva and the header error ECO
+     - e2dd2d2 to c871c49
+     - development build of the sequencer repair to GDS, ECO trials T1 to T8, rtl and frozen checks; release run stopped at the top's design check (13 bench runs, at most 12)
+     - +33.6 and +33.6 (flow)
+     - 0
+     - +13.4 and +13.4 at FF (flow)
+     - not judged
+     - not run
+     - 17,531 and 17,551
+     - :doc:`r28_sequencer_repair`
+   * - R29
+     - both, and the header error ECO
+     - 51808ec
+     - clean checkout to GDS, ECO, full sign-off of the tile, the top and the ECO, own checks of both tops (tile SIGNOFF PASS; top and ECO SIGNOFF OPEN: drc alone, pending as tool:, the ECO's frozen items and goals passing)
+     - +38.2 and +38.2 (sign-off)
+     - 0
+     - +13.4 and +13.4 (sign-off)
+     - not judged
+     - 0 (router); 216 deck markers in 1 rule at each top, all in the SRAM abstract
+     - 3,308, 17,530 and 17,551
+     - :doc:`r29_release_signoff`
 
 Run times of the release
 ------------------------
@@ -330,6 +352,12 @@ other work running beside them:
 
    * - Command
      - Time
+   * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R29), at 51808ec, with the header error ECO and its sign-off (make exit 0)
+     - 5,226 s
+   * - ``make -j2 handoff``, at c871c49 (the layout inputs of 51808ec), beside runs R28 and R29, every hand-off check passing
+     - 947 s
+   * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R28), at c871c49: stopped after the top's design check failed (13 bench runs)
+     - none
    * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R27), at 18e6465, with the header error ECO and its sign-off (make exit 0)
      - 8,214 s
    * - ``make -j2 handoff``, at 18e6465 (release 1.3), beside run R27, every hand-off check passing

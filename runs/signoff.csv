@@ -1,34 +1,34 @@
 name,figure,value
 fantail_kva,bench_switch_cycles,287
 fantail_kva,bench_token_cycles_x100,950
-fantail_kva,cell_area_um2,17695.8
-fantail_kva,core_area_um2,153715
-fantail_kva,die_area_um2,158602
+fantail_kva,cell_area_um2,17530.5
+fantail_kva,core_area_um2,153697
+fantail_kva,die_area_um2,158584
 fantail_kva,excepted_endpoints,288
 fantail_kva,exceptions,6
-fantail_kva,hold_slack_ns,0.013102
+fantail_kva,hold_slack_ns,0.013406
 fantail_kva,max_delays_ns,12.811
 fantail_kva,period_ns,0.937
-fantail_kva,power_mw,260.406
-fantail_kva,setup_slack_ns,0.021716
-fantail_kva,synth_cells,70616
-fantail_kva,timed_endpoints,129032
-fantail_kva,wire_length_um,1.49571e+06
+fantail_kva,power_mw,259.288
+fantail_kva,setup_slack_ns,0.038224
+fantail_kva,synth_cells,70588
+fantail_kva,timed_endpoints,129104
+fantail_kva,wire_length_um,1.53199e+06
 fantail_kva_header_error,bench_switch_cycles,287
 fantail_kva_header_error,bench_token_cycles_x100,950
-fantail_kva_header_error,cell_area_um2,17716.8
-fantail_kva_header_error,core_area_um2,153715
-fantail_kva_header_error,die_area_um2,158602
+fantail_kva_header_error,cell_area_um2,17551.3
+fantail_kva_header_error,core_area_um2,153697
+fantail_kva_header_error,die_area_um2,158584
 fantail_kva_header_error,excepted_endpoints,322
 fantail_kva_header_error,exceptions,6
-fantail_kva_header_error,hold_slack_ns,0.013102
+fantail_kva_header_error,hold_slack_ns,0.013406
 fantail_kva_header_error,max_delays_ns,12.811
 fantail_kva_header_error,period_ns,0.937
-fantail_kva_header_error,power_mw,260.438
-fantail_kva_header_error,setup_slack_ns,0.018992
-fantail_kva_header_error,synth_cells,70883
-fantail_kva_header_error,timed_endpoints,129164
-fantail_kva_header_error,wire_length_um,1.49822e+06
+fantail_kva_header_error,power_mw,259.32
+fantail_kva_header_error,setup_slack_ns,0.038224
+fantail_kva_header_error,synth_cells,70897
+fantail_kva_header_error,timed_endpoints,129236
+fantail_kva_header_error,wire_length_um,1.53359e+06
 kva_tile,bench_chain_latency_cycles,5
 kva_tile,cell_area_um2,3307.74
 kva_tile,core_area_um2,5945.29
