@@ -352,6 +352,8 @@ other work running beside them:
 
    * - Command
      - Time
+   * - ``.ci/run`` (``make -j3 ci``, empty ``HOME``), at cd78f9d, after run R29 with nothing beside it
+     - 964 s
    * - ``make -j3 signoff SIGNOFF_FLAGS=--record`` (run R29), at 51808ec, with the header error ECO and its sign-off (make exit 0)
      - 5,226 s
    * - ``make -j2 handoff``, at c871c49 (the layout inputs of 51808ec), beside runs R28 and R29, every hand-off check passing
